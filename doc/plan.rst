@@ -1,0 +1,350 @@
+SME specification
+=================
+
+The SME is the INT8 systolic matrix engine of one GPU execution unit. The
+client SoC's GPU carries 32 instances. Each takes decoded multiply-add
+instructions from the dispatcher, gathers strided INT8 rows out of the
+general register file (GRF), stages them in SRAM, runs them down an 8-deep
+weight-stationary array of ``CHANNELS`` = 4 channels, and adds the results
+into a 256-row INT32 accumulator. Finished rows go back to the GRF. It is
+built in ASAP7 as one flat block at 1.067 GHz (937.5 ps).
+
+What is seen at the ports and registers is in the interface document
+(SME interface). This document covers the structure, the pipeline, the
+clocks and resets, the floorplan and the main sizes.
+
+The array follows the weight-stationary systolic organization, with
+valid/ready boundaries between units, described in "The Design,
+Integration, and Programming of an Embedded FPGA for Edge AI", Section III.
+
+Units
+-----
+
+Every unit has its own module. Units exchange data over valid/ready pairs,
+except where the downstream side never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+   * - ``sme``
+     - Top. Reset synchronizer, clock gates, units, scan ports.
+   * - ``sme_instr_queue``
+     - Skid buffer at the dispatcher port, then a queue of 4 instructions.
+   * - ``sme_gather``
+     - GRF read sequencer, read data capture, source data buffer, byte
+       extractor, packer and the 4-entry weight queue.
+   * - ``sme_staging``
+     - Two 64 x 256 single-port SRAMs, write port for the gather and read
+       port for the feeder.
+   * - ``sme_issue``
+     - Feeder: starts instructions, reads tiles, sends one row a cycle into
+       the array, holds the writeback credits.
+   * - ``sme_array``, ``sme_pe``
+     - 8 stages by ``CHANNELS`` processing elements, and the resolve stage.
+   * - ``sme_accum``
+     - Four 128 x 64 1R1W SRAMs in two banks, read-add-write pipe with
+       bypass.
+   * - ``sme_writeback``
+     - Writeback FIFO and the GRF write port.
+   * - ``sme_ahb``
+     - AHB-Lite slave on ``hclk``, request side of the register handshake.
+   * - ``sme_regs``
+     - Core side of the handshake, configuration, status and counters.
+   * - ``sme_sram_64x256``, ``sme_rf_128x64``
+     - SRAM wrappers.
+   * - ``sme_clock_gate``
+     - Clock gate wrapper on the ASAP7 ICG cell.
+   * - ``sme_sync``, ``sme_reset_sync``
+     - Two-flop synchronizer, core reset synchronizer.
+
+Shared parameters are in ``sme_pkg``.
+
+Data flow
+---------
+
+Instruction queue
+~~~~~~~~~~~~~~~~~
+
+A two-entry skid buffer registers ``disp_valid`` and ``disp_instr`` at the
+north edge, so ``disp_ready`` comes straight from a flop. Behind it a
+4-entry queue feeds the gather. ``disp_ready`` is the skid buffer's
+not-full flop ANDed with the synchronized core reset, which asserts
+asynchronously.
+
+Region gather
+~~~~~~~~~~~~~
+
+For each instruction the gather requests the weight register and then the
+source registers, one request a cycle at most. The source registers are
+found without walking rows one by one:
+
+- For ``src_stride`` below 40 every register from the first row's first
+  register to the last row's last register holds a byte of the region,
+  because a gap of less than 32 bytes between rows cannot hold a whole
+  register. The sequencer requests that contiguous range.
+- For ``src_stride`` of 40 or more, consecutive rows never share a register,
+  so the sequencer requests, row by row, the row's first register and, when
+  the row straddles (byte offset above 24), the next one.
+
+``rf_rd_gnt`` goes straight into the next state of the request flops, so a
+granted request moves on in the next cycle and is never presented twice
+(review finding R4). ``rf_rd_data`` is captured in flops at the west edge
+before any logic. A two-cycle pipe of tags (weight or source, register
+number, last of instruction) follows each grant, so the captured data is
+known when it arrives.
+
+Weight data goes to the weight queue; source data goes to a 4-entry source
+buffer. The sequencer holds one credit per buffer entry, counting reads in
+flight, so GRF data, which comes at a fixed latency with no back-pressure,
+always has a place.
+
+The extractor takes one row a cycle. Row ``r`` lies at byte offset
+``A(r) mod 32`` in the buffer's head entry, and in the next entry too when
+it straddles. A 32-to-1 byte select over the 64-byte window picks its eight
+bytes. After the row, the head moves on by 0, 1 or 2 entries, found by
+comparing the next row's first register with the register numbers stored
+in the two head entries; after an instruction's last row, all of its
+entries are released. The row addresses are computed one row ahead, by
+adding the stride.
+
+The packer joins four rows into one 256-bit staging word, row ``4w + i``
+of the tile at bits ``[64*i+63 : 64*i]`` of word ``w``. A tile is two words;
+word 1 is written only when R is above 4. A word whose bank is busy waits in
+a holding register.
+
+The weight queue has 4 entries, each with the instruction's control
+fields, its 256-bit weight vector, its tile's bank and slot, and a flag set
+once the last staging word of the tile is written. With 4 entries the
+gather runs up to four instructions ahead of the array, which a chain of
+R = 4 instructions needs to start one every 4 cycles (review finding R2).
+The gather takes a new instruction only while a weight queue entry is
+free.
+
+Source staging
+~~~~~~~~~~~~~~
+
+Two single-port 64 x 256 SRAMs, bank 0 and bank 1. Instruction tiles
+alternate between the banks, so the gather mostly writes one bank while
+the feeder reads the other. Each bank is a circular buffer of 32 tile
+slots of two words (word address ``2 * slot + w``). At most six tiles are
+live at once (four in the weight queue, two being fed), so a slot is never
+overwritten while in use. Where the gather and the feeder want one bank in
+a cycle, the feeder wins and the gather's word waits. Read data appears in
+the cycle after the read.
+
+Issue and feeder
+~~~~~~~~~~~~~~~~
+
+The feeder starts the head instruction of the weight queue once its tile
+flag is set, and sends one row a cycle into the array with no bubble
+between instructions. Each row carries its control: valid, first row of
+the instruction (with the weight vector), the signedness flags, ``clear``,
+``writeback``, its accumulator row ``(acc_row + r) mod 256`` and its
+writeback address ``(dst_reg + r/2) mod 128`` and half ``r mod 2``.
+
+A row with ``writeback`` enters only once it holds a writeback credit;
+otherwise a bubble goes in and the row waits. A credit is taken per row
+and returned when ``rf_wr_ready`` takes that row's write (review finding
+R1). Bubbles are harmless, because the weights stay in each stage until the
+next instruction's first row arrives.
+
+Systolic array
+~~~~~~~~~~~~~~
+
+8 stages by ``CHANNELS`` processing elements, one INT8 weight each. A row
+and its control move one stage a cycle. Stage ``d`` multiplies source byte
+``d`` by its ``CHANNELS`` weights, each a 9 x 9 signed product of the
+sign- or zero-extended bytes, and adds the products into the row's partial
+sums. The partial sums travel in carry-save form, 21 bits wide, because
+eight products of at most 255 x 255 sum to under 2^20 in magnitude. A
+resolve stage after stage 7 adds each carry-save pair.
+
+Weights are loaded skewed. Each instruction's weight vector travels down
+with its first row, and stage ``d`` takes its slice as that row arrives, so
+instructions of any repeat count follow each other back to back, each
+stage using the right weights.
+
+Accumulator
+~~~~~~~~~~~
+
+Four 128 x 64 1R1W SRAMs. Two macros hold the low and high 64-bit halves of
+a 128-bit row (four INT32) and form a bank; row bit 0 selects the bank and
+row bits 7:1 the address. The read-add-write pipe has four stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - A0
+     - Row registered from the array; drives the read address.
+   * - A1
+     - Read data arrives; the old value is selected and registered.
+   * - A2
+     - The 32-bit adds, one per channel.
+   * - A3
+     - Sum registered; drives the write, which lands at the next edge.
+       The row's writeback, if any, enters the writeback FIFO here.
+
+A row that comes four or more cycles after an earlier update of the same
+row reads the new value from the SRAM. Nearer rows take the newest value by
+bypass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Distance
+     - Source of the old value
+   * - 1
+     - The A3 sum, fed back into the A2 adder.
+   * - 2
+     - The A3 sum, selected in A1.
+   * - 3
+     - The write of the previous cycle, held one more cycle, selected in A1.
+   * - 4 or more
+     - The SRAM.
+
+A row with ``clear`` takes zero after every bypass select, so the priority
+is clear, then distance 1, 2, 3, then the SRAM, and an older update never
+leaks into a cleared row (review finding R3). The A3 sum feeding back into
+the A2 adder is the tightest loop in the block: a flop, a 2-to-1 select, a
+32-bit adder and the flop again.
+
+Writeback
+~~~~~~~~~
+
+Rows with ``writeback`` enter a FIFO, which drives ``rf_wr_*`` from flops.
+Its depth equals the credit loop: the cycles from the feeder taking a
+credit to the credit coming back, so that a full-rate stream of writeback
+rows never waits when ``rf_wr_ready`` stays high. The loop is derived from
+the RTL's stage counts in the Sizes section.
+
+Registers and handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``sme_ahb`` runs on ``hclk``. For a core register it holds the address,
+write data and direction in flops with no reset, raises a request carrying a
+one-bit tag, and waits. ``sme_regs`` sees the request through a two-flop
+synchronizer, performs the access, returns the read data in held flops and
+raises an acknowledge that echoes the tag. The slave takes only an
+acknowledge whose tag matches its request, ends the transfer, and drops the
+request; the core then drops the acknowledge (four-phase). Because the held
+fields take no reset and the tag is checked, a reset of either side can
+neither tear an access nor match a late acknowledge to the next one (review
+finding R8). The slave also sees the core reset through a synchronizer and
+answers ERROR at once while it is asserted (review finding R9 and the
+interface's ERROR rules).
+
+Clocks, resets and test
+-----------------------
+
+- ``clk`` drives everything but ``sme_ahb`` and the fabric half of the
+  synchronizers; ``hclk`` drives those. The only crossings are the register
+  handshake (request, tag and held fields into the core; acknowledge, tag
+  and read data back) and the reset status of each domain.
+- ``rst_n`` passes through ``sme_reset_sync``, which asserts at once and
+  releases after two ``clk`` edges. Its output is the synchronous reset of
+  every core flop, and it gates ``disp_ready``, ``rf_rd_req`` and
+  ``rf_wr_valid`` directly, so no handshake completes at the first edge of
+  a reset (review finding R9). ``test_mode`` bypasses the synchronizer.
+- ``ahb_hresetn`` is the synchronous reset of the ``hclk`` flops, so a
+  transfer in the first cycle after its release is taken (review finding
+  R6). Its synchronized copy tells the core that the fabric is in reset.
+- No ASAP7 scan flop has an asynchronous reset, so every flop but the two
+  in the reset synchronizer takes a synchronous reset, or none where the
+  data is qualified by a valid bit.
+- Clock gates: each array stage, each pipeline group and each unit's idle
+  state is gated through ``sme_clock_gate``, one gate level between the tree
+  and any flop. Every gate's enable is forced on while its domain is in
+  reset, so a gate that powers up closed cannot keep its flops from being
+  reset (review finding R7). The gate's test enable is ``scan_en``.
+- SRAMs are enabled only on access.
+- Full scan: every flop but the reset synchronizer's is a scan flop, in
+  eight chains stitched after placement. Chain 0 holds the ``hclk`` flops,
+  chains 1 to 7 the ``clk`` flops, balanced. No chain ends on a
+  synchronizer's first stage.
+
+Unit interfaces
+---------------
+
+Signal names between units, as used in the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Signals
+   * - queue to gather
+     - ``queue_valid``, ``queue_ready``, ``queue_instr[63:0]``
+   * - gather to staging
+     - ``stage_wr_valid``, ``stage_wr_ready``, ``stage_wr_bank``,
+       ``stage_wr_addr[5:0]``, ``stage_wr_data[255:0]``
+   * - issue to staging
+     - ``stage_rd_valid``, ``stage_rd_bank``, ``stage_rd_addr[5:0]``; data
+       ``stage_rd_data[255:0]`` in the next cycle. The read always wins.
+   * - gather to issue
+     - ``inst_valid``, ``inst_ready`` (pop), ``inst_staged``,
+       ``inst_ctrl`` (``sme_pkg::inst_ctrl_t``: repeat, flags, ``acc_row``,
+       ``dst_reg``, tile bank and slot), ``inst_weights[255:0]``
+   * - issue to array
+     - ``row_valid``, ``row_first``, ``row_data[63:0]``,
+       ``row_weights[255:0]``, ``row_ctrl`` (``sme_pkg::row_ctrl_t``:
+       signedness, ``clear``, ``writeback``, ``acc_row``, ``wb_addr``,
+       ``wb_half``)
+   * - array to accumulator
+     - ``sum_valid``, ``sum_data`` (``CHANNELS`` x 21-bit signed),
+       ``sum_ctrl`` (``row_ctrl_t``)
+   * - accumulator to writeback
+     - ``wb_valid``, ``wb_addr[6:0]``, ``wb_half``, ``wb_data[127:0]``;
+       never stalls
+   * - writeback to issue
+     - ``credit_return``: one pulse per write taken by the GRF
+   * - units to registers
+     - ``evt_instr``, ``evt_row``, ``evt_stall_grant``, ``evt_stall_tile``,
+       ``evt_stall_credit``, ``evt_stall_empty``, and each unit's idle bit
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Wrapper
+   * - staging bank 0, 1
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - ``sme_sram_64x256``
+   * - accumulator bank 0 low, high; bank 1 low, high
+     - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - ``sme_rf_128x64``
+
+The kit ships no usable simulation model for either macro, so the project
+writes both (``model/fakeram7_64x256.sv``, ``model/fakeregfile_128x64.sv``).
+Both read synchronously: the address is taken at an edge and the data is
+on the outputs after it. A read and a write of one address at one edge
+return the old data. The macros have one Liberty view, used at every
+corner with a 10% derate; their clock-to-output is 218 ps and setup and
+hold 50 ps, so every figure that rests on them is an estimate.
+
+Sizes
+-----
+
+The main sizes follow from the data path:
+
+- Partial sums: a 9 x 9 product lies in [-32640, 65025]; eight of them in
+  [-261120, 520200], which needs 21 bits signed.
+- Weight vector: 8 stages x 4 channels x 8 bits = 256 bits, one GRF
+  register.
+- Staging word: four rows of 8 bytes = 256 bits; a tile of 8 rows is two
+  words.
+- Writeback FIFO depth: the credit loop in cycles, from the feeder's row
+  register through the 8 stages, the resolve stage, A0 to A3, the FIFO's
+  output flop, the GRF taking the write and the credit register back in the
+  feeder. The value and its count are in ``sme_pkg`` beside
+  ``WB_DEPTH``.
