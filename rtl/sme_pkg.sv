@@ -6,8 +6,13 @@ package sme_pkg;
   localparam int PSUM_W = 21;
   localparam int ACC_W = 32;
 
-  // credit loop, counted in sme_issue and sme_writeback
-  localparam int WB_DEPTH = 20;
+  // Writeback credits and the rows that sme_writeback holds, equal to the
+  // credit loop at one row a cycle. A row in the feeder's row register takes
+  // 8 cycles through the array stages, 1 to resolve, 4 through A0 to A3 and
+  // 1 into the writeback output register. The GRF takes it and credit_return
+  // is registered in 1 more, the credit counter takes the return in 1, and
+  // the next row enters the feeder's register after 1, so 17 in all.
+  localparam int WB_DEPTH = 17;
 
   // DISPATCHER INSTRUCTION
   typedef struct packed {
