@@ -1,0 +1,2 @@
+read_db $::env(SME_ODB)
+write_def $::env(SME_DEF)
