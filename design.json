@@ -54,7 +54,17 @@
     "data": [],
     "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=chains",
+      "+test=wrstall",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=handshake",
+      "+test=registers",
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+7"
     ]
   },
   "spec": "doc/plan.rst",
