@@ -149,6 +149,16 @@ module sme_array
     assign stage_weight[s] = weight_line[s].held;
   end
 
+  // FIXED PARTIAL SUM BITS
+  // Stage 0 starts from a zero pair, so the correction constant leaves its
+  // top sum bits at one and several carry bits at zero for every operand
+  // (checked over all operands and signedness). Every carry word is shifted
+  // up one place from a row whose own low bit is zero, so its two low bits
+  // are zero at every stage.
+  localparam logic [PSUM_W-1:0] HEAD_SUM_FIXED = 21'h1E_0000;
+  localparam logic [PSUM_W-1:0] HEAD_CARRY_FIXED = 21'h1C_003F;
+  localparam logic [PSUM_W-1:0] LOW_CARRY_FIXED = 21'h00_0003;
+
   // PROCESSING STAGES
   for (genvar d = 0; d < STAGES; d++) begin : stage
     row_ctrl_t                       ctrl_in;
@@ -185,8 +195,38 @@ module sme_array
 
     always_ff @(posedge stage_clock[d]) begin
       ctrl <= ctrl_in;
-      sum <= sum_next;
-      carry <= carry_next;
+    end
+
+    // Fixed bits of the carry-save pair take no flop.
+    localparam logic [PSUM_W-1:0] SUM_FIXED = (d == 0) ? HEAD_SUM_FIXED : '0;
+    localparam logic [PSUM_W-1:0] CARRY_FIXED = (d == 0) ? HEAD_CARRY_FIXED : LOW_CARRY_FIXED;
+
+    for (genvar c = 0; c < CHANNELS; c++) begin : word
+      for (genvar b = 0; b < PSUM_W; b++) begin : position
+        if (SUM_FIXED[b]) begin : sum_one
+          assign sum[c][b] = 1'b1;
+        end else begin : sum_flop
+          logic held;
+
+          always_ff @(posedge stage_clock[d]) begin
+            held <= sum_next[c][b];
+          end
+
+          assign sum[c][b] = held;
+        end
+
+        if (CARRY_FIXED[b]) begin : carry_zero
+          assign carry[c][b] = 1'b0;
+        end else begin : carry_flop
+          logic held;
+
+          always_ff @(posedge stage_clock[d]) begin
+            held <= carry_next[c][b];
+          end
+
+          assign carry[c][b] = held;
+        end
+      end
     end
   end
 

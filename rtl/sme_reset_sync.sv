@@ -9,25 +9,29 @@ module sme_reset_sync (
 
   logic meta;
   logic stable;
-  logic port_stable;                 // copy of stable for the port gates
+  logic port_meta;
+  logic port_stable;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meta <= 1'b0;
       stable <= 1'b0;
+      port_meta <= 1'b0;
       port_stable <= 1'b0;
     end else begin
       meta <= 1'b1;
       stable <= meta;
-      port_stable <= meta;
+      port_meta <= 1'b1;
+      port_stable <= port_meta;
     end
   end
 
   // scan drives the reset straight from the pin
   assign rst_sync_n = test_mode ? rst_n : stable;
 
-  // The handshake outputs take their gate from a flop of their own, so the
-  // gate does not wait behind the buffer tree of the core's reset.
+  // The handshake outputs take their gate from a synchronizer of their own,
+  // so the gate does not wait behind the buffer tree of the core's reset.
+  // Both chains release at the same edge.
   assign rst_port_n = test_mode ? rst_n : port_stable;
 
 endmodule
