@@ -1,0 +1,141 @@
+Design review
+=============
+
+The plan of the SME was reviewed before any design work by reviewers who
+had no part in it and saw only the requirements and the plan. They worked
+concrete cases through it and recomputed its budgets. Each finding below
+came with a failing case, and the plan was corrected for every one. The
+table keeps the result with the test or run that covers each fix. Bench runs
+are named by their plusargs (``test=workload`` is ``+test=workload``), and
+the project's own checks by their make targets.
+
+The state says what has been seen. "Passes" means the named run or check
+passed on the current RTL or layout. "Open" means it has not run yet, or
+that part of the fix is still without a test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 27 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - R1
+     - Independent R = 8 instructions with writeback issue every 10 to
+       11.5 cycles, because 16 credits taken R at a time run out within
+       the 13 to 16 cycle credit loop.
+     - High
+     - One credit per row, taken at the feeder, and a writeback FIFO of
+       the credit loop plus two (``WB_DEPTH``).
+     - Bench ``test=workload``: issue interval at most 8.0 and
+       ``CNT_STALL_CREDIT`` at 0; sign-off goal
+       ``bench_issue_interval_cycles``.
+     - Passes: 8.0 cycles, no credit stall
+   * - R2
+     - A chain of R = 4 instructions with new weights starts every 4.5 to
+       5 cycles with a two-entry weight queue.
+     - Medium
+     - A weight queue of 4 entries and a holding register for a staging
+       word whose bank is busy.
+     - Bench ``test=chains``: 64 back-to-back dependent R = 4 and R = 5
+       instructions, aligned and unaligned, at most R cycles apart.
+     - Passes: 4.0 and 5.0 cycles
+   * - R3
+     - With ``clear`` on a later instruction at distance 1 to 3, the
+       bypass adds the earlier sum into the cleared row.
+     - Medium
+     - ``clear`` forces the old value to zero after every bypass select.
+     - Bench ``test=chains``: two R = 8 instructions meeting at each
+       distance from 1 to 8, with and without ``clear``, against the
+       model. The assertion on the cleared old value inside the
+       accumulator is open.
+     - Open: the bench passes, and the assertion is not written
+   * - R4
+     - A grant that is only captured leaves the request flops presenting
+       the granted read again, so every read takes two GRF slots.
+     - Medium
+     - ``rf_rd_gnt`` drives the next state of the request flops directly.
+     - Bench GRF model in every run: a grant for a register other than
+       the next expected read fails, so each read is granted once and in
+       order.
+     - Passes
+   * - R5
+     - The queues take the first six or seven instructions at once, so an
+       interval timed from the first instruction reads 2.7% fast.
+     - Low
+     - The interval is timed from the 16th instruction taken to the last.
+     - Bench ``test=workload``: issue and writeback intervals over the
+       same window agree within 0.01 cycles.
+     - Passes: 8.0 and 8.0
+   * - R6
+     - A write in the first ``hclk`` cycle after the fabric reset is lost
+       behind a two-flop reset synchronizer and a read returns 0.
+     - High
+     - ``ahb_hresetn`` resets the ``hclk`` flops synchronously, timed as
+       an AHB input; only the core's copy is synchronized.
+     - Bench ``test=fabric_reset``: a write and a read-back in the first
+       cycles after each release.
+     - Passes
+   * - R7
+     - A clock gate that powers up closed keeps its flops from seeing the
+       synchronous reset, so a credit counter keeps a random value.
+     - Medium
+     - Every gate's enable is forced on while its domain is in reset.
+     - Bench ``test=powerup``; sign-off gatesim from random and all-ones
+       starts; ``make reset4state`` (four-state, every control output
+       known after reset).
+     - Passes on the RTL; gatesim not run yet
+   * - R8
+     - A fabric reset tears a write in flight, and after a short core
+       reset a stale acknowledge answers the next read.
+     - Medium
+     - Held address, data and direction take no reset, and a one-bit tag
+       travels with each request and its acknowledge.
+     - Bench ``test=handshake``: a fabric reset in each cycle of a write
+       and a read, and core reset pulses of 1 to 8 cycles over phase
+       steps; sign-off check ``crossings``.
+     - Passes, the handshake crossings included
+   * - R9
+     - ``rst_n`` falling just before an edge lets ``disp_ready``,
+       ``rf_rd_req`` or ``rf_wr_valid`` complete a handshake that is then
+       lost.
+     - Low
+     - The three handshake outputs are gated by the asynchronously
+       asserted reset.
+     - Bench ``test=core_reset``: the port monitor fails any of the three
+       outputs high while the core is in reset; ``make reset4state``
+       checks them low at the fall of ``rst_n``; sign-off check
+       ``crossings`` on the reset synchronizer that drives the gate.
+     - Open: the bench and reset check pass, and ``crossings`` fails
+       because the synchronizer's first flop feeds two flops
+   * - R10
+     - Both staging and all four accumulator macros in one east column
+       need 228 um of a 167 um die, and a 2 x 2 block closes pins into a
+       pocket.
+     - High
+     - Staging stacked at the north-east, accumulator as two facing
+       pairs along the south edge, AHB pins west of the staging macros.
+     - ``make check-floorplan`` (orientations, flush edges, channels, row
+       gaps, pin sides) and ``make check-placed`` (macro legality).
+     - Passes
+   * - R11
+     - An RVT clock tree that is 300 ps in LVT reaches about 380 ps, and
+       60 to 80 coarsely balanced gates put the 80 ps skew at risk.
+     - Medium
+     - LVT clock buffers and gates named in the tree script, clock wires
+       estimated on M5, one gate level per flop, aims of 300 ps and 60 ps.
+     - ``make clock-tree`` after the tree stage and after routing
+       (insertion delay and skew at SS).
+     - Passes after the tree: 312 ps, 57 ps
+   * - R12
+     - The flop table added to 7,512 instead of 5,500 and left out some
+       950 more, so the outline started at 59.5% and not 54%.
+     - Medium
+     - Corrected table of about 9,400 flops; the outline is sized from
+       the first synthesized area.
+     - Synthesis summary (flops, cell area) and ``make check-floorplan``
+       (utilization of the placed floorplan).
+     - Passes: 10,433 flops, 54.9% placed

@@ -1,0 +1,58 @@
+include scripts/checks.mk
+
+CI_OUT := $(BUILD)/ci
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_JOBS ?=
+SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
+
+.PHONY: ci $(CI_STEPS)
+
+# FUNCTION
+ci-function:
+	$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-function
+
+# FLOW THROUGH GLOBAL PLACEMENT
+ci-place:
+	rm -f $(CI_OUT)/placed
+	$(MAKE) --no-print-directory place
+	touch $(CI_OUT)/placed
+	$(MAKE) --no-print-directory check-placed PLACED_STAGE=place
+
+# EQUIVALENCE OF THE PLACED NETLIST
+ci-equiv:
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=place
+
+# EARLY SIGN-OFF ON THE PLACED DEF
+ci-early:
+	$(SIGNOFF_RUN) --early $(BUILD)/place/sme.def --out $(BUILD)/signoff-ci-early
+
+# FLOORPLAN AND SCAN PLAN
+ci-floorplan:
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=place
+
+# The function checks run beside the flow, and the three checks of the placed design beside each other once the
+# flow has placed it, whatever its own checks found. A step whose input was never made counts as failed.
+ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.result $(CI_OUT)/summary
+	@step() { \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$1 > $(CI_OUT)/$$1.log 2>&1; then result=passed; else result=failed; fi; \
+	  echo "$$result $$(( $$(date +%s) - start )) s" > $(CI_OUT)/$$1.result; \
+	}; \
+	step ci-function & \
+	step ci-place; \
+	if [ -f $(CI_OUT)/placed ]; then \
+	  step ci-equiv & step ci-early & step ci-floorplan & \
+	fi; \
+	wait; \
+	passed=0; failed=0; \
+	for name in $(CI_STEPS); do \
+	  [ -f $(CI_OUT)/$$name.result ] || echo "failed 0 s (not run: its input is missing)" > $(CI_OUT)/$$name.result; \
+	  echo "==== $$name: $$(cat $(CI_OUT)/$$name.result), log $(CI_OUT)/$$name.log"; \
+	  [ -f $(CI_OUT)/$$name.log ] && tail -n 25 $(CI_OUT)/$$name.log; \
+	  if grep -q '^passed' $(CI_OUT)/$$name.result; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary; \
+	[ $$failed -eq 0 ]

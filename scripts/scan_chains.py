@@ -1,0 +1,215 @@
+#!/usr/bin/env python3
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+import netlist as reader
+
+BUFFER = re.compile(r"^(BUF|HB)")
+INVERTER = re.compile(r"^(INV|CKINV)")
+SCAN_FLOP = re.compile(r"^SDF[HL]")
+FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
+CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
+
+
+def follow(design, bit, through_inverters=True):
+    """Driver of a net behind any buffers (and inverters), with the inversion count."""
+    inverted = 0
+    for _ in range(1000):
+        driver = design.driver(bit)
+        if driver is None:
+            return bit, None, inverted
+        instance, pin, _ = driver
+        if BUFFER.match(instance.cell):
+            bit = instance.pins["A"][0]
+        elif through_inverters and INVERTER.match(instance.cell):
+            bit = instance.pins["A"][0]
+            inverted ^= 1
+        else:
+            return bit, driver, inverted
+    raise ValueError(f"buffer loop at {bit}")
+
+
+def clock_domains(design, clocks):
+    cache = {}
+
+    def source(bit):
+        if bit in cache:
+            return cache[bit]
+        start = bit
+        for _ in range(1000):
+            if bit in clocks:
+                break
+            driver = design.driver(bit)
+            if driver is None:
+                bit = None
+                break
+            instance, pin, _ = driver
+            if BUFFER.match(instance.cell) or INVERTER.match(instance.cell):
+                bit = instance.pins["A"][0]
+            elif CLOCK_GATE.match(instance.cell):
+                bit = instance.pins["CLK"][0]
+            else:
+                bit = None
+                break
+        cache[start] = clocks.get(bit) if bit else None
+        return cache[start]
+
+    return {name: source(instance.pins["CLK"][0])
+            for name, instance in design.instances.items()
+            if FLOP.match(instance.cell) and "CLK" in instance.pins}
+
+
+def trace(design, index):
+    """Flops of chain INDEX from scan_in to scan_out, and whether the chain inverts."""
+    start = design.find(f"scan_in[{index}]")
+    bit = design.find(f"scan_out[{index}]")
+    flops = []
+    parity = 0
+    for _ in range(1_000_000):
+        if bit == start:
+            return list(reversed(flops)), parity, None
+        if bit.startswith("1'b"):
+            return flops, parity, f"scan_out[{index}] is tied to {bit[-1]}" if not flops else \
+                f"chain {index} starts from constant {bit[-1]} behind {flops[-1]}"
+        bit, driver, inverted = follow(design, bit)
+        parity ^= inverted
+        if bit == start:
+            continue
+        if bit.startswith("1'b"):
+            continue
+        if driver is None:
+            return flops, parity, f"chain {index} is undriven at net {bit}"
+        instance, pin, _ = driver
+        if TIE.match(instance.cell):
+            value = "1" if instance.cell.startswith("TIEHI") else "0"
+            return flops, parity, f"scan_out[{index}] is tied to {value}" if not flops else \
+                f"chain {index} starts from constant {value} behind {flops[-1]}"
+        if SCAN_FLOP.match(instance.cell) and pin == "QN":
+            if instance.name in flops:
+                return flops, parity, f"chain {index} loops at {instance.name}"
+            flops.append(instance.name)
+            # The kit's scan flops drive QN alone, so every flop inverts what passes along the chain.
+            parity ^= 1
+            bit = instance.pins["SI"][0]
+        else:
+            return flops, parity, f"chain {index} passes {instance.cell} {instance.name} pin {pin}"
+    return flops, parity, f"chain {index} has no end"
+
+
+def synchroniser_first_stages(design, domains, port_domain, patterns):
+    """Flops named as first stages, or fed from another domain through buffers alone."""
+    found = set()
+    for name, instance in design.instances.items():
+        if name not in domains:
+            continue
+        if any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in patterns):
+            found.add(name)
+            continue
+        bit, driver, _ = follow(design, instance.pins["D"][0])
+        if driver is not None:
+            source = domains.get(driver[0].name)
+            if driver[0].name in domains and source != domains[name]:
+                found.add(name)
+        else:
+            port = bit.split("[")[0]
+            if port in design.ports and port_domain(port) not in (domains[name], "constant"):
+                found.add(name)
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and hold them to the scan plan.")
+    parser.add_argument("netlist")
+    parser.add_argument("--top", default="sme")
+    parser.add_argument("--chains", type=int, default=8)
+    parser.add_argument("--items", help="write PASS/FAIL items of the chain rules here")
+    parser.add_argument("--plusargs", help="write each chain's length and inversion as plusargs here")
+    parser.add_argument("--sync-first", action="append", default=[],
+                        help="instance names (glob) of synchroniser first stages")
+    parser.add_argument("--unscanned", action="append", default=[],
+                        help="instance names (glob) of flops planned outside the chains")
+    args = parser.parse_args()
+
+    if not os.path.isfile(args.netlist):
+        print(f"scan_chains: no netlist {args.netlist}", file=sys.stderr)
+        return 1
+    design = reader.read(args.netlist, args.top)
+    clocks = {design.find("clk"): "clk", design.find("hclk"): "hclk"}
+    domains = clock_domains(design, clocks)
+
+    def port_domain(port):
+        if port in ("clk", "hclk", "scan_en", "test_mode") or port.startswith("scan_in"):
+            return "constant"
+        if port.startswith("ahb_"):
+            return "hclk"
+        if port == "rst_n":
+            return "reset"
+        return "clk"
+
+    chains = []
+    for index in range(args.chains):
+        flops, parity, problem = trace(design, index)
+        chains.append((index, flops, parity, problem))
+
+    # CHAIN TABLE
+    print(f"{'chain':>5} {'flops':>6} {'inverts':>7} {'domains':12} end")
+    for index, flops, parity, problem in chains:
+        kinds = sorted({str(domains.get(name)) for name in flops})
+        end = flops[-1] if flops else "-"
+        print(f"{index:5} {len(flops):6} {parity:7} {','.join(kinds):12} {problem or end}")
+
+    if args.plusargs:
+        with open(args.plusargs, "w") as handle:
+            handle.write(f"+chains={args.chains}\n")
+            for index, flops, parity, problem in chains:
+                handle.write(f"+length{index}={len(flops)}\n+invert{index}={parity}\n")
+
+    if not args.items:
+        return 0 if all(problem is None for *_, problem in chains) else 1
+
+    items = []
+
+    def item(ok, key, figure, message):
+        items.append(f"{'PASS' if ok else 'FAIL'}\t{key}\t{figure}\t{message}")
+
+    tied = [index for index, flops, parity, problem in chains if problem and "tied" in problem]
+    if len(tied) == args.chains:
+        item(False, "floorplan.chains.stitched", "0", "chains not stitched: every scan_out is tied")
+    else:
+        broken = [problem for *_, problem in chains if problem]
+        item(not broken, "floorplan.chains.stitched", str(args.chains - len(broken)),
+             "; ".join(broken) or f"{args.chains} chains from scan_in to scan_out")
+
+        wrong = [f"chain {index} holds {sorted({str(domains.get(name)) for name in flops})}"
+                 for index, flops, *_ in chains
+                 if {domains.get(name) for name in flops} - {"hclk" if index == 0 else "clk"}]
+        item(not wrong, "floorplan.chains.domains", "", "; ".join(wrong) or "chain 0 hclk, chains 1 to 7 clk")
+
+        lengths = [len(flops) for index, flops, *_ in chains if index > 0]
+        spread = max(lengths) - min(lengths) if lengths else 0
+        item(spread <= 1, "floorplan.chains.balance", str(spread),
+             f"clk chains hold {min(lengths)} to {max(lengths)} flops" if lengths else "no clk chain")
+
+        chained = {name for _, flops, *_ in chains for name in flops}
+        outside = sorted(name for name in domains
+                         if name not in chained
+                         and not any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in args.unscanned))
+        item(not outside, "floorplan.chains.coverage", str(len(outside)),
+             f"flops outside every chain: {', '.join(outside[:5])}" if outside else "every flop is on a chain")
+
+        first = synchroniser_first_stages(design, domains, port_domain, args.sync_first)
+        ends = [f"chain {index} ends on {flops[-1]}" for index, flops, *_ in chains if flops and flops[-1] in first]
+        item(not ends, "floorplan.chains.ends", str(len(first)),
+             "; ".join(ends) or f"no chain ends on one of {len(first)} synchroniser first stages")
+
+    with open(args.items, "w") as handle:
+        handle.write("\n".join(items) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,92 @@
+include = "signoff/sme.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/sme.v"
+def = "build/eco/sme.def"
+gds = "build/eco/sme.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sme_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sme_shift.sdc"]
+
+# SRAM MACROS
+# The kit's fakeregfile model has other ports than its LEF and Liberty, and 64x256 comes with an empty stub.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low and reads no scan_in"
+
+# CROSSINGS: REGISTER HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.reg_req", "u_ahb.reg_tag"]
+reason = "request and its sequence tag from the AHB slave into clk, each through a two-flop sme_sync in sme_regs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.reg_ack", "u_regs.reg_ack_tag"]
+gated_by = ["ahb_hresetn"]
+reason = "acknowledge and its echoed tag back into hclk, each through a two-flop sme_sync in sme_ahb, cleared by the fabric reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reg_addr", "u_ahb.reg_write", "u_ahb.reg_wdata"]
+reason = "held without reset from the request until the acknowledge; the core reads them only once the synchronised request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata"]
+reason = "held by the core before it raises the acknowledge; the slave takes it only on a synchronised acknowledge with its own tag"
+
+# CROSSINGS: RESET STATUS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ready"]
+reason = "core reset status into hclk through sme_sync, so that the slave answers ERROR while the core is in reset"
+
+# CROSSINGS: CORE RESET
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan modes test_mode takes the reset synchroniser out of the path, so rst_n reaches the core flops directly and is held inactive while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["*.u_gate.u_icg"]
+modes = ["func"]
+reason = "the synchronised core reset holds every clock gate open so that gated flops see it; the gate's latch takes its enable only while the clock is low, so the asynchronous assertion cannot cut a clock pulse, and the release comes from the synchroniser's last flop and is timed"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+modes = ["func"]
+reason = "these flops read the port gate of the handshake outputs, which follows the reset's assertion at once; the synchronised reset clears them at the same moment and holds them for two more clk edges, so a value taken at the asserting edge never leaves them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through the two flops of sme_reset_sync"
+
+# POWER
+[power]
+workload = "test=workload"
