@@ -90,20 +90,24 @@ found without walking rows one by one:
 
 ``rf_rd_gnt`` goes straight into the next state of the request flops, so a
 granted request moves on in the next cycle and is never presented twice
-(review finding R4). ``rf_rd_data`` is captured in flops at the west edge
-before any logic. A two-cycle pipe of tags (weight or source, register
-number, last of instruction) follows each grant, so the captured data is
-known when it arrives.
+(review finding R4). A two-cycle pipe of tags (weight or source, register
+number, last of instruction) follows each grant, so the data is known when
+it arrives.
 
-Weight data goes to the weight queue; source data goes to a 4-entry source
-buffer. The sequencer holds one credit per buffer entry, counting reads in
-flight, so GRF data, which comes at a fixed latency with no back-pressure,
-always has a place.
+Weight data is written straight from ``rf_rd_data`` into its weight queue
+entry. Source data is captured in flops at the west edge before any logic,
+and moves on into a 4-entry source buffer. The capture register counts as a
+fifth place, so the sequencer holds five credits, counting reads in flight,
+and GRF data, which comes at a fixed latency with no back-pressure, always
+has a place. Five places are needed because an unaligned chain of R = 5
+instructions touches three registers per instruction, and with four places
+the credit loop stretched its interval to 5.5 cycles.
 
 The extractor takes one row a cycle. Row ``r`` lies at byte offset
 ``A(r) mod 32`` in the buffer's head entry, and in the next entry too when
-it straddles. A 32-to-1 byte select over the 64-byte window picks its eight
-bytes. After the row, the head moves on by 0, 1 or 2 entries, found by
+it straddles. The byte select is split over two register stages: a 4-to-1
+select of 8-byte groups from the head and next entries into a 16-byte
+register, then an 8-to-1 byte select into the packer. After the row, the head moves on by 0, 1 or 2 entries, found by
 comparing the next row's first register with the register numbers stored
 in the two head entries; after an instruction's last row, all of its
 entries are released. The row addresses are computed one row ahead, by
@@ -251,7 +255,11 @@ Clocks, resets and test
   a reset (review finding R9). ``test_mode`` bypasses the synchronizer.
 - ``ahb_hresetn`` is the synchronous reset of the ``hclk`` flops, so a
   transfer in the first cycle after its release is taken (review finding
-  R6). Its synchronized copy tells the core that the fabric is in reset.
+  R6). The core needs no copy of it: the handshake's request simply falls,
+  and the core drops its acknowledge as in any four-phase return.
+- ``sme_reset_sync`` holds a second two-flop chain whose output gates only
+  the handshake outputs. The core reset itself fans out to some 10,000
+  flops, and gating the ports from that net cost 149 ps in synthesis.
 - No ASAP7 scan flop has an asynchronous reset, so every flop but the two
   in the reset synchronizer takes a synchronous reset, or none where the
   data is qualified by a valid bit.
@@ -343,8 +351,14 @@ The main sizes follow from the data path:
   register.
 - Staging word: four rows of 8 bytes = 256 bits; a tile of 8 rows is two
   words.
-- Writeback FIFO depth: the credit loop in cycles, from the feeder's row
-  register through the 8 stages, the resolve stage, A0 to A3, the FIFO's
-  output flop, the GRF taking the write and the credit register back in the
-  feeder. The value and its count are in ``sme_pkg`` beside
-  ``WB_DEPTH``.
+- Writeback FIFO depth (``WB_DEPTH`` = 17): the credit loop in cycles.
+  From the feeder's row register, 8 array stages, 1 resolve stage, 4 for A0
+  to A3 and 1 into the FIFO's output register make 14. The GRF takes the
+  write and ``credit_return`` is registered (1), the credit counter takes
+  it (1), and the next row enters the feeder's register (1), so 17. With 16
+  credits the workload stalls 135 cycles on credits and runs at 8.5 cycles
+  per instruction.
+- Carry-save bits: stage 0 starts from a zero pair, so the correction
+  constant fixes its top four sum bits at one and nine carry bits at zero
+  for every operand, and every carry word's two low bits are zero. These
+  bits take no flop.
