@@ -90,3 +90,14 @@ reason = "asserted asynchronously and released through the two flops of sme_rese
 # POWER
 [power]
 workload = "test=workload"
+
+# PORTS THAT NO GATE READS
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite fields that the slave ignores: only word transfers are taken, BUSY is answered like IDLE, and each beat of a burst stands alone"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_instr[49]", "disp_instr[50]", "disp_instr[51]", "disp_instr[52]", "disp_instr[53]", "disp_instr[54]", "disp_instr[55]", "disp_instr[56]", "disp_instr[57]", "disp_instr[58]", "disp_instr[59]", "disp_instr[60]", "disp_instr[61]", "disp_instr[62]", "disp_instr[63]"]
+reason = "reserved instruction bits, which the dispatcher keeps at zero and the engine ignores"
