@@ -64,7 +64,8 @@
       "+test=fabric_reset",
       "+test=handshake",
       "+test=registers",
-      "+test=powerup +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=powerup +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=shift"
     ]
   },
   "spec": "doc/plan.rst",

@@ -19,4 +19,7 @@ module sme_clock_gate (
     .GCLK (gated_clk)
   );
 
+  // OPEN IN RESET
+  open_in_reset: assert property (@(posedge clk) !rst_n |-> open);
+
 endmodule

@@ -155,6 +155,7 @@ module sme_tb;
   int          core_resets = 0;
   bit          first_ready = 0;          // the first edge with disp_ready high after a reset is due
   int          first_takes = 0;          // instructions taken at that edge
+  bit          scan_shift = 0;           // the flops hold scan data, nothing is judged
 
   always @(negedge rst_n) begin
     rst_fell_clk = 1;
@@ -219,7 +220,11 @@ module sme_tb;
   int unsigned bench_rows = 0;
   int unsigned bench_stall_grant = 0;
   int unsigned clear_cycle = 0;
+  int unsigned clear_last = 0;           // last cycle in which the clear could still act
+  bit          counts_whole = 1;         // count_en high since the clear
   int unsigned counter_floor [7] = '{default: 0};
+  int unsigned read_first [7];           // cycles around the last read of each counter
+  int unsigned read_last [7];
 
   // GRF knobs
   int  p_grant = 100;          // percent of cycles with the grant open
@@ -299,6 +304,8 @@ module sme_tb;
     bench_rows = 0;
     bench_stall_grant = 0;
     clear_cycle = cycle;
+    clear_last = cycle;
+    counts_whole = 1;
     counter_floor = '{default: 0};
     first_ready = 1;
     core_resets++;
@@ -392,9 +399,13 @@ module sme_tb;
     else if (release_edges < 1000)
       release_edges++;
     rst_fell_clk = 0;
-    forbidden = release_edges <= 2;
+
+    // test_mode takes the synchronizer out of the reset's path
+    forbidden = test_mode ? low : release_edges <= 2;
     reset_edges = forbidden ? reset_edges + 1 : 0;
-    if (!checks_on && low && reset_edges >= 4)
+    if (scan_shift)
+      checks_on = 0;
+    else if (!checks_on && low && reset_edges >= 4)
       checks_on = 1;
 
     rd_pipe1 = rd_pipe0;
@@ -406,6 +417,7 @@ module sme_tb;
         flushed = 1;
         reset_edges = 1;
       end
+      clear_last = cycle;
       if (disp_ready !== 1'b0)
         fail("disp_ready is not low while the core is in reset");
       if (rf_rd_req !== 1'b0)
@@ -704,6 +716,8 @@ module sme_tb;
 
   task automatic reg_write(bit [11:0] addr, bit [31:0] data);
     bit error;
+    if (addr[11:2] == CTRL[11:2] && (!data[0] || data[1]))
+      counts_whole = 0;
     ahb_write(addr, data, error);
     if (error)
       fail($sformatf("write of 0x%03h ended with ERROR", addr));
@@ -747,6 +761,16 @@ module sme_tb;
   int unsigned ahb_okay = 0;
   int unsigned ahb_errors = 0;
 
+  // hclk edges that one core cycle can span, for the slave's view of the core reset
+  function automatic int core_span();
+    return int'($ceil(period_ns / hclk_period_ns));
+  endfunction
+
+  // hclk edges after rst_n rises by which the slave sees the core ready
+  function automatic int core_settled();
+    return 9 + 3 * core_span();
+  endfunction
+
   function automatic bit mapped(bit [11:0] addr);
     bit [9:0] word = addr[11:2];
     return word <= 4 || (word >= 8 && word <= 14);
@@ -765,7 +789,11 @@ module sme_tb;
     rst_fell_hclk = 0;
 
     okay_read = 0;
-    if (!ahb_hresetn) begin
+    if (scan_shift) begin
+      ahb_checks_on = 0;
+      fabric_low_edges = 0;
+      m_dp = 0;
+    end else if (!ahb_hresetn) begin
       if (fabric_low_edges >= 1) begin
         ahb_checks_on = 1;
         if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)
@@ -830,8 +858,8 @@ module sme_tb;
               fail($sformatf("STATUS reads 0x%08h", ahb_hrdata));
           FSTAT[11:2]:
             if (ahb_hrdata[31:1] !== 0
-                || (core_low_h >= 5 && m_low_h >= 5 && ahb_hrdata[0] !== 1'b1)
-                || (core_high_h >= 12 && m_high_h >= 12 && ahb_hrdata[0] !== 1'b0))
+                || (core_low_h >= 4 + core_span() && m_low_h >= 4 + core_span() && ahb_hrdata[0] !== 1'b1)
+                || (core_high_h >= core_settled() && m_high_h >= core_settled() && ahb_hrdata[0] !== 1'b0))
               fail($sformatf("FSTAT reads 0x%08h", ahb_hrdata));
           default: ;
         endcase
@@ -851,9 +879,9 @@ module sme_tb;
           m_expect = ERROR_NOW;
         else if (ahb_haddr[11:2] == FSTAT[11:2])
           m_expect = FABRIC;
-        else if (core_low_h >= 4)
+        else if (core_low_h >= 3 + core_span())
           m_expect = ERROR_NOW;
-        else if (core_high_h >= 12)
+        else if (core_high_h >= core_settled())
           m_expect = CORE;
         else
           m_expect = ANY;
@@ -928,7 +956,7 @@ module sme_tb;
     core_cycles(20);
     off_edge();
     rst_n = 1;
-    while (core_high_h < 14 || hreset_hold > 0)
+    while (core_high_h < core_settled() + 2 || hreset_hold > 0)
       @(negedge hclk);
     request = ahb_push(XFER, ID, 0, 0);
     ahb_wait(request, result);
@@ -1013,7 +1041,9 @@ module sme_tb;
   task automatic read_counter(int index, output bit [31:0] value);
     string name [7] = '{"CNT_BUSY", "CNT_INSTR", "CNT_ROWS", "CNT_STALL_GRANT", "CNT_STALL_TILE",
                         "CNT_STALL_CREDIT", "CNT_STALL_EMPTY"};
+    read_first[index] = cycle;
     reg_read(CNT_BUSY + 12'(4 * index), value);
+    read_last[index] = cycle;
     if (value > cycle - clear_cycle)
       fail($sformatf("%s reads %0d, more than the %0d cycles since the counters were cleared",
                      name[index], value, cycle - clear_cycle));
@@ -1032,6 +1062,18 @@ module sme_tb;
       fail($sformatf("%s: CNT_BUSY, CNT_INSTR, CNT_ROWS, CNT_STALL_GRANT read %0d %0d %0d %0d, counted %0d %0d %0d %0d",
                      what, value[0], value[1], value[2], value[3],
                      bench_busy, bench_instr, bench_rows, bench_stall_grant));
+
+    // The feeder takes a row, waits for a credit, waits for a tile or finds
+    // nothing ahead in every cycle, so while idle CNT_STALL_EMPTY takes the
+    // cycles that the other three leave. Four cycles cover the event flops.
+    if (counts_whole && count_en) begin
+      longint others = longint'(value[2]) + longint'(value[4]) + longint'(value[5]);
+      longint low = longint'(read_first[6]) - longint'(clear_last) - others - 4;
+      longint high = longint'(read_last[6]) - longint'(clear_cycle) - others + 4;
+      if (longint'(value[6]) < low || longint'(value[6]) > high)
+        fail($sformatf("%s: CNT_STALL_EMPTY reads %0d, expected %0d to %0d beside %0d rows, %0d tile and %0d credit stalls",
+                       what, value[6], low, high, value[2], value[4], value[5]));
+    end
   endtask
 
   task automatic clear_counters();
@@ -1039,6 +1081,8 @@ module sme_tb;
     clear_cycle = cycle;
     counter_floor = '{default: 0};
     reg_write(CTRL, 32'h3);
+    clear_last = cycle;
+    counts_whole = 1;
     bench_busy = 0;
     bench_instr = 0;
     bench_rows = 0;
@@ -1301,7 +1345,7 @@ module sme_tb;
       if (first_takes != takes + 1)
         fail("no instruction taken at the first edge with disp_ready high after the core reset");
       p_present = 90;
-      while (!ahb_checks_on || core_high_h < 14)
+      while (!ahb_checks_on || core_high_h < core_settled() + 2)
         @(negedge hclk);
       reg_expect(SCRATCH, 32'h0, "SCRATCH after core reset");
       reg_expect(CTRL, 32'h1, "CTRL after core reset");
@@ -1362,10 +1406,86 @@ module sme_tb;
     check_counters("fabric resets");
   endtask
 
-  // TEST: REGISTER HANDSHAKE ACROSS ONE-DOMAIN RESETS
-  task automatic test_handshake();
+  // LATE ACKNOWLEDGES
+  // A one-cycle fabric reset at each step of a read of SCRATCH, with a read of
+  // ID taken in the first cycle after the release. The core may still answer
+  // the abandoned read while the slave waits for ID.
+  task automatic late_acknowledges();
+    bit [31:0] value;
+    bit [31:0] id_value = {ID_BASE, 4'h0, 4'(channels)};
+    int        abandoned;
+    int        behind;
+    int        okay = 0;
+    ahb_res_t  result;
+
+    for (int step = 0; step < 12; step++)
+      for (int phase = 0; phase < 3; phase++) begin
+        value = $urandom | 32'h8000_0000;
+        while (core_high_h < core_settled() + 2)
+          @(negedge hclk);
+        reg_write(SCRATCH, value);
+        hclk_shift_ns = 0.2 + 0.8 * phase;
+        fabric_cycles(2);
+        abandoned = ahb_push(XFER, SCRATCH, 0, 0);
+        while (!(d_valid && d_req.id == abandoned) && !ahb_results.exists(abandoned))
+          @(posedge hclk);
+        repeat (step) @(posedge hclk);
+        hreset_hold = 1;
+        behind = ahb_push(XFER, ID, 0, 0);
+        ahb_wait(behind, result);
+        if (!result.error) begin
+          okay++;
+          if (result.rdata !== id_value)
+            fail($sformatf("ID read in the first cycle after a fabric reset returns 0x%08h (SCRATCH holds 0x%08h)",
+                           result.rdata, value));
+        end
+        ahb_wait(abandoned, result);
+        reg_expect(SCRATCH, value, "SCRATCH after an abandoned read");
+        reg_expect(ID, id_value, "ID after an abandoned read");
+      end
+    $display("clk %0.4f ns, fabric reset behind a read: %0d reads of ID OKAY of 36", period_ns, okay);
+
+    // A core reset shorter than a cycle, swept across the start of a read of
+    // SCRATCH with a read of ID behind it, for both tag values. The slave may
+    // abandon the read while the core, already out of reset, answers it.
+    okay = 0;
+    for (int step = 0; step < 48; step++) begin
+      value = $urandom | 32'h8000_0000;
+      while (core_high_h < core_settled() + 2)
+        @(negedge hclk);
+      reg_write(SCRATCH, value);
+      if (step % 2)
+        reg_expect(ID, id_value, "ID before a core reset");
+      hclk_shift_ns = 0.1 + 0.6 * ((step / 2) % 4);
+      fabric_cycles(2);
+
+      // pushed after a falling edge, so the read is driven from the next one
+      // and its address phase taken 3.75 ns from that edge
+      @(negedge hclk);
+      #0.1;
+      abandoned = ahb_push(XFER, SCRATCH, 0, 0);
+      behind = ahb_push(XFER, ID, 0, 0);
+      #(1.15 + 0.25 * (step / 2));
+      rst_n = 0;
+      #(0.3 * period_ns);
+      rst_n = 1;
+
+      ahb_wait(abandoned, result);
+      if (!result.error && result.rdata !== value && result.rdata !== 32'h0)
+        fail($sformatf("SCRATCH read across a short core reset returns 0x%08h (held 0x%08h)", result.rdata, value));
+      ahb_wait(behind, result);
+      if (!result.error) begin
+        okay++;
+        if (result.rdata !== id_value)
+          fail($sformatf("ID read behind a short core reset returns 0x%08h (SCRATCH held 0x%08h)", result.rdata, value));
+      end
+    end
+    $display("clk %0.4f ns, short core reset beside a new read: %0d reads of ID OKAY of 48", period_ns, okay);
+  endtask
+
+  // CORE RESET PULSES OF 1 TO 8 CYCLES DURING A TRANSFER
+  task automatic core_reset_sweep();
     bit [31:0] old_value;
-    bit [31:0] new_value;
     bit [31:0] value;
     bit        error;
     int        id;
@@ -1373,42 +1493,11 @@ module sme_tb;
     int        outcome [3] = '{0, 0, 0};
     ahb_res_t  result;
 
-    // fabric reset in each cycle of a write and of a read
-    for (int k = 0; k < 10; k++)
-      for (int variant = 0; variant < 3; variant++) begin
-        old_value = $urandom;
-        new_value = ~old_value;
-        reg_write(SCRATCH, old_value);
-        @(posedge hclk);
-        id = ahb_push(XFER, SCRATCH, variant != 2, new_value);
-        while (!(a_valid && a_req.id == id) && !(d_valid && d_req.id == id))
-          @(posedge hclk);
-        repeat (k) @(posedge hclk);
-        hreset_hold = variant + 1;
-        if (variant == 1)
-          fabric_cycles(4);
-        if (variant == 2)
-          reg_expect(ID, {ID_BASE, 4'h0, 4'(channels)}, "ID after an abandoned read");
-        reg_read(SCRATCH, value);
-        if (value === old_value)
-          outcome[0]++;
-        else if (value === new_value && variant != 2)
-          outcome[1]++;
-        else
-          fail($sformatf("SCRATCH reads 0x%08h after a fabric reset %0d cycles into a write of 0x%08h over 0x%08h",
-                         value, k, new_value, old_value));
-        reg_expect(CTRL, 32'h1, "CTRL after a fabric reset");
-        ahb_wait(id, result);
-      end
-    $display("fabric reset during a write: %0d left old, %0d done", outcome[0], outcome[1]);
-
-    // core reset pulses of 1 to 8 cycles during a transfer, over phase steps
-    outcome = '{0, 0, 0};
     for (int length = 1; length <= 8; length++)
       for (int step = 0; step < 3; step++)
         for (int kind = 0; kind < 3; kind++) begin
           old_value = $urandom | 32'h1;
-          while (core_high_h < 14)
+          while (core_high_h < core_settled() + 2)
             @(negedge hclk);
           reg_write(SCRATCH, old_value);
           hclk_shift_ns = 0.3 + 0.7 * step;
@@ -1445,7 +1534,60 @@ module sme_tb;
           reg_expect(CTRL, 32'h1, "CTRL after a short core reset");
           reg_expect(FSTAT, 32'h0, "FSTAT after a short core reset");
         end
-    $display("core reset during a transfer: %0d ERROR, %0d reads OKAY, %0d writes OKAY", outcome[0], outcome[1], outcome[2]);
+    $display("clk %0.4f ns, core reset during a transfer: %0d ERROR, %0d reads OKAY, %0d writes OKAY",
+             period_ns, outcome[0], outcome[1], outcome[2]);
+  endtask
+
+  // TEST: REGISTER HANDSHAKE ACROSS ONE-DOMAIN RESETS
+  task automatic test_handshake();
+    real       stated_period = period_ns;
+    real       core_periods [3] = '{0.0, 1.6, 2.5};
+    bit [31:0] old_value;
+    bit [31:0] new_value;
+    bit [31:0] value;
+    int        id;
+    int        outcome [3] = '{0, 0, 0};
+    ahb_res_t  result;
+
+    // fabric reset in each cycle of a write and of a read
+    for (int k = 0; k < 10; k++)
+      for (int variant = 0; variant < 3; variant++) begin
+        old_value = $urandom;
+        new_value = ~old_value;
+        reg_write(SCRATCH, old_value);
+        @(posedge hclk);
+        id = ahb_push(XFER, SCRATCH, variant != 2, new_value);
+        while (!(a_valid && a_req.id == id) && !(d_valid && d_req.id == id))
+          @(posedge hclk);
+        repeat (k) @(posedge hclk);
+        hreset_hold = variant + 1;
+        if (variant == 1)
+          fabric_cycles(4);
+        if (variant == 2)
+          reg_expect(ID, {ID_BASE, 4'h0, 4'(channels)}, "ID after an abandoned read");
+        reg_read(SCRATCH, value);
+        if (value === old_value)
+          outcome[0]++;
+        else if (value === new_value && variant != 2)
+          outcome[1]++;
+        else
+          fail($sformatf("SCRATCH reads 0x%08h after a fabric reset %0d cycles into a write of 0x%08h over 0x%08h",
+                         value, k, new_value, old_value));
+        reg_expect(CTRL, 32'h1, "CTRL after a fabric reset");
+        ahb_wait(id, result);
+      end
+    $display("fabric reset during a write: %0d left old, %0d done", outcome[0], outcome[1]);
+
+    // The handshake crosses between asynchronous clocks, so the sweeps repeat
+    // with the core clock slowed. Only there can the core's answer to an
+    // abandoned access still be on its way when the next request is raised.
+    foreach (core_periods[i]) begin
+      period_ns = core_periods[i] > 0.0 ? core_periods[i] : stated_period;
+      core_cycles(4);
+      late_acknowledges();
+      core_reset_sweep();
+    end
+    period_ns = stated_period;
   endtask
 
   // TEST: REGISTERS
@@ -1603,8 +1745,29 @@ module sme_tb;
       reg_expect(a, 32'h0, "counter after count_clear");
   endtask
 
+  // Every state seen at the ports right after a reset. A flop that missed the
+  // reset keeps its random power-up value.
+  task automatic check_reset_state(string what);
+    bit [31:0] value;
+    if (disp_idle !== 1'b1 || disp_ready !== 1'b1 || rf_rd_req !== 1'b0 || rf_wr_valid !== 1'b0)
+      fail($sformatf("%s: disp_idle %b, disp_ready %b, rf_rd_req %b, rf_wr_valid %b",
+                     what, disp_idle, disp_ready, rf_rd_req, rf_wr_valid));
+    reg_expect(ID, {ID_BASE, 4'h0, 4'(channels)}, what);
+    reg_expect(CTRL, 32'h1, what);
+    reg_expect(FSTAT, 32'h0, what);
+    reg_expect(SCRATCH, 32'h0, what);
+    reg_expect(STATUS, 32'h1, what);
+    for (int i = 1; i < 6; i++) begin
+      read_counter(i, value);
+      if (value != 0)
+        fail($sformatf("%s: counter %0d reads %0d", what, i, value));
+    end
+    check_counters(what);
+  endtask
+
   // TEST: POWER-UP FROM A RANDOM STATE
   task automatic test_powerup();
+    check_reset_state("after power-up");
     grants_at_once();
     p_grant = 90;
     p_wr_ready = 90;
@@ -1614,6 +1777,106 @@ module sme_tb;
       send(streaming_instr($urandom_range(8, 1), 8, 8 * k, 4 * k, 0, 1));
     drain();
     check_counters("after power-up");
+  endtask
+
+  // TEST: SCAN SHIFT AND TEST MODE
+  // Shift runs both clocks at 100 MHz with scan_en and test_mode high. The
+  // flops then hold scan data, so only the reset gates of the handshake
+  // outputs are judged. With scan_en low again and test_mode still high,
+  // rst_n reaches the core without its synchronizer.
+  task automatic test_shift();
+    real stated_period = period_ns;
+    int  takes;
+    int  high_before = 0;
+
+    // function first, with the test inputs low
+    grants_at_once();
+    define_all_rows();
+    for (int k = 0; k < 40; k++)
+      send(random_instr());
+    check_counters("before test mode");
+
+    // shift
+    @(negedge clk);
+    scan_shift = 1;
+    period_ns = 10.0;
+    hclk_period_ns = 10.0;
+    core_cycles(2);
+    scan_en = 1;
+    test_mode = 1;
+    for (int k = 0; k < 12; k++) begin
+      core_cycles($urandom_range(12, 2));
+      #(period_ns * 0.1);
+      high_before += disp_ready | disp_idle;
+      rst_n = 0;
+      #(period_ns * 0.05);
+      if (disp_ready !== 1'b0 || disp_idle !== 1'b0 || rf_rd_req !== 1'b0 || rf_wr_valid !== 1'b0)
+        fail("a handshake output or disp_idle is not low at once after rst_n falls in shift");
+      core_cycles($urandom_range(3, 1));
+      if (disp_ready !== 1'b0 || disp_idle !== 1'b0 || rf_rd_req !== 1'b0 || rf_wr_valid !== 1'b0)
+        fail("a handshake output or disp_idle is not low with rst_n low in shift");
+      #(period_ns * 0.1);
+      rst_n = 1;
+    end
+    $display("shift: disp_ready or disp_idle high before %0d of 12 resets", high_before);
+
+    // capture, with both resets reaching every flop
+    @(negedge clk);
+    rst_n = 0;
+    core_cycles(1);
+    scan_en = 0;
+    core_cycles(8);
+    scan_shift = 0;
+    hreset_hold = 6;
+    while (!checks_on || hreset_hold > 0)
+      @(negedge clk);
+    core_cycles(2);
+
+    // The instruction offered during the reset is taken at the first edge after it.
+    takes = first_takes;
+    grants_at_once();
+    send(streaming_instr(8, 8, 0, 0, 1, 1));
+    core_cycles(2);
+    #(period_ns * 0.2);
+    rst_n = 1;
+    #(period_ns * 0.1);
+    if (disp_ready !== 1'b1 || disp_idle !== 1'b0)
+      fail($sformatf("disp_ready %b and disp_idle %b right after rst_n rises in test mode", disp_ready, disp_idle));
+    core_cycles(1);
+    if (first_takes != takes + 1 || instr_taken == 0)
+      fail("the instruction held during the reset is not taken at the first edge in test mode");
+    for (int k = 0; k < 20; k++)
+      send(streaming_instr($urandom_range(8, 1), 8, 8 * k, 4 * k, 1, 1));
+    drain();
+    while (core_high_h < core_settled() + 2)
+      @(negedge hclk);
+    reg_expect(SCRATCH, 32'h0, "SCRATCH in test mode");
+    reg_write(SCRATCH, 32'h5CA7_7E57);
+    reg_expect(SCRATCH, 32'h5CA7_7E57, "SCRATCH in test mode");
+    check_counters("test mode");
+
+    // back to function through a reset of both domains
+    @(negedge clk);
+    rst_n = 0;
+    core_cycles(2);
+    test_mode = 0;
+    period_ns = stated_period;
+    hclk_period_ns = 2.5;
+    hreset_hold = 4;
+    core_cycles(10);
+    off_edge();
+    rst_n = 1;
+    while (core_high_h < core_settled() + 2 || hreset_hold > 0)
+      @(negedge hclk);
+    check_reset_state("after test mode");
+    define_all_rows();
+    p_grant = 80;
+    p_wr_ready = 85;
+    clear_counters();
+    for (int k = 0; k < 120; k++)
+      send(random_instr());
+    background_registers(4);
+    check_counters("after test mode");
   endtask
 
   // MAIN
@@ -1635,6 +1898,7 @@ module sme_tb;
       "handshake":    test_handshake();
       "registers":    test_registers();
       "powerup":      test_powerup();
+      "shift":        test_shift();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 
