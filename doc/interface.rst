@@ -48,7 +48,8 @@ A core reset (``rst_n`` low) alone:
 - forces ``disp_ready``, ``rf_rd_req`` and ``rf_wr_valid`` low from the moment
   ``rst_n`` falls, so that no handshake completes at any edge while the core
   is in reset, the first edge included;
-- clears ``CTRL``, ``SCRATCH`` and every counter;
+- returns ``CTRL`` to its reset value (``count_en`` set) and clears
+  ``SCRATCH`` and every counter;
 - leaves the accumulator SRAM contents undefined. Software starts a row with
   ``clear`` after a core reset;
 - leaves the AHB slave running. An access to a core register while the core
@@ -330,7 +331,13 @@ holds ``ahb_hreadyout`` low until the core answers, which takes several
 the slave waits, the transfer ends with ERROR and the core's late answer,
 if any, is discarded. The next transfer is never answered with an earlier
 transfer's data. A write to a read-only register ends OKAY and changes
-nothing. Back-to-back transfers are supported: a new address phase may be
+nothing.
+
+The handshake needs the core clock to run at no less than a third of the
+fabric clock's rate, as it does at the stated 1.067 GHz and 400 MHz. With a
+slower core clock, a fabric reset of one ``hclk`` cycle during a core
+register access can end before the core sees the request fall, and the
+slave then waits for ever. Back-to-back transfers are supported: a new address phase may be
 taken in the last cycle of the previous transfer.
 
 Register map
