@@ -24,13 +24,15 @@ ORFS_SETTINGS := DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) BUILD=$(BUI
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 
-.PHONY: synth floorplan place cts route final clean FORCE
+.PHONY: synth floorplan place cts route final eco views clean FORCE
 synth: $(BUILD)/synth/sme.v
 floorplan: $(BUILD)/floorplan/sme.odb
 place: $(BUILD)/place/sme.odb
 cts: $(BUILD)/cts/sme.odb
 route: $(BUILD)/route/sme.odb
 final: $(BUILD)/final/sme.odb
+eco: $(BUILD)/eco/sme.odb
+views: $(BUILD)/views/sme.lef
 
 # CONTENT STAMPS
 # A stage depends on the stamp of its inputs, which is rewritten only when their content or settings change.
@@ -43,9 +45,16 @@ endef
 # Copies a stage's database out of the stock flow's folders, with its constraints and a DEF.
 define keep_stage
 	mkdir -p $(@D)
-	cp $(ORFS_RESULTS)/$(1).odb $@
-	cp $(ORFS_RESULTS)/$(1).sdc $(@D)/sme.sdc
+	cp $(or $(2),$(ORFS_RESULTS))/$(1).odb $@
+	cp $(or $(2),$(ORFS_RESULTS))/$(1).sdc $(@D)/sme.sdc
 	SME_ODB=$@ SME_DEF=$(@D)/sme.def $(PNR) -exit flow/write_def.tcl > $(@D)/write_def.log
+endef
+
+# Timing of a stage in both modes at both corners.
+define report_modes
+	$(ORFS) $(3) run RUN_SCRIPT=flow/report_modes.tcl RUN_LOG_NAME_STEM=$(1)_modes SME_STAGE=$(1) \
+	  SME_SPEF=$(2) SME_REPORT=$(@D)/timing.txt > $(@D)/report_modes.log
+	head -6 $(@D)/timing.txt
 endef
 
 # Puts an earlier stage's database back where the stock flow expects it.
@@ -68,8 +77,8 @@ $(BUILD)/synth/sme.v: $(BUILD)/stamps/synth
 	cat $(@D)/sme.summary.txt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/synth/sme.v $(SDC_FUNC) flow/config.mk flow/pre_floorplan.tcl flow/floorplan.tcl flow/tapcell.tcl \
-  flow/pdn.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(BUILD)/synth/sme.v $(SDC_FUNC) flow/config.mk flow/pre_floorplan.tcl flow/post_floorplan.tcl \
+  flow/scan_replace.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
 
 $(BUILD)/stamps/floorplan: FORCE $(BUILD)/synth/sme.v
 	$(call stamp,$(FLOORPLAN_INPUTS),$(ORFS_SETTINGS))
@@ -80,7 +89,7 @@ $(BUILD)/floorplan/sme.odb: $(BUILD)/stamps/floorplan
 	$(call keep_stage,2_floorplan)
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/floorplan/sme.odb $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/report_timing.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/sme.odb $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
   flow/save_image.tcl tools/tools.mk $(SME_TOOL_REPORT)
 
 $(BUILD)/stamps/place: FORCE $(BUILD)/floorplan/sme.odb
@@ -91,13 +100,15 @@ $(BUILD)/place/sme.odb: $(BUILD)/stamps/place
 	$(call restore_stage,floorplan,2_floorplan)
 	$(RUN_TIME) $(ORFS) do-place
 	$(call keep_stage,3_place)
+	cp $(ORFS_RESULTS)/scan_chains.f $(ORFS_RESULTS)/scan_chains.tsv $(@D)
 	$(ORFS) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=3_timing SME_REPORT=$(@D)/timing.txt \
 	  SME_FAILING=$(@D)/failing_paths.tsv
 	QT_QPA_PLATFORM=offscreen SME_DEF=$(@D)/sme.def SME_IMAGE=$(@D)/sme.png PLATFORM_DIR=$(PLATFORM_DIR) \
 	  openroad -no_splash -exit flow/save_image.tcl > $(@D)/save_image.log
 
 # CLOCK TREE
-CTS_INPUTS = $(BUILD)/place/sme.odb $(SDC_FUNC) flow/config.mk flow/post_cts.tcl tools/tools.mk
+CTS_INPUTS = $(BUILD)/place/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/config.mk flow/clock_tree.tcl flow/modes.tcl \
+  flow/post_cts.tcl flow/report_modes.tcl tools/tools.mk
 
 $(BUILD)/stamps/cts: FORCE $(BUILD)/place/sme.odb
 	$(call stamp,$(CTS_INPUTS),$(ORFS_SETTINGS))
@@ -107,9 +118,10 @@ $(BUILD)/cts/sme.odb: $(BUILD)/stamps/cts
 	$(call restore_stage,place,3_place)
 	$(RUN_TIME) $(ORFS) do-cts
 	$(call keep_stage,4_cts)
+	$(call report_modes,4_cts)
 
 # ROUTING
-ROUTE_INPUTS = $(BUILD)/cts/sme.odb flow/config.mk tools/tools.mk
+ROUTE_INPUTS = $(BUILD)/cts/sme.odb constraints/sme_shift.sdc flow/config.mk flow/modes.tcl tools/tools.mk
 
 $(BUILD)/stamps/route: FORCE $(BUILD)/cts/sme.odb
 	$(call stamp,$(ROUTE_INPUTS),$(ORFS_SETTINGS))
@@ -121,7 +133,8 @@ $(BUILD)/route/sme.odb: $(BUILD)/stamps/route
 	$(call keep_stage,5_route)
 
 # FINISHING
-FINAL_INPUTS = $(BUILD)/route/sme.odb flow/config.mk flow/layer_rc.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/route/sme.odb constraints/sme_shift.sdc flow/config.mk flow/layer_rc.tcl flow/modes.tcl \
+  flow/report_modes.tcl flow/save_image.tcl tools/tools.mk
 
 $(BUILD)/stamps/final: FORCE $(BUILD)/route/sme.odb
 	$(call stamp,$(FINAL_INPUTS),$(ORFS_SETTINGS))
@@ -132,10 +145,61 @@ $(BUILD)/final/sme.odb: $(BUILD)/stamps/final
 	$(RUN_TIME) $(ORFS) do-finish do-gds
 	$(call keep_stage,6_final)
 	cp $(ORFS_RESULTS)/6_final.gds $(@D)/sme.gds
+	cp $(ORFS_RESULTS)/6_final.spef $(@D)/sme.spef
+	$(call report_modes,6_final,$(ORFS_RESULTS)/6_final.spef)
+	QT_QPA_PLATFORM=offscreen SME_DEF=$(@D)/sme.def SME_IMAGE=$(@D)/sme.png PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -no_splash -exit flow/save_image.tcl > $(@D)/save_image.log
+
+# ECO
+# The last repairs run on the routed database as a stage of its own, in a flow variant whose finishing steps
+# then write the DEF, the parasitics and the GDS again.
+ECO_INPUTS = $(BUILD)/final/sme.odb constraints/sme_shift.sdc flow/config.mk flow/modes.tcl flow/eco.tcl \
+  flow/report_modes.tcl tools/tools.mk
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/sme/eco
+
+$(BUILD)/stamps/eco: FORCE $(BUILD)/final/sme.odb
+	$(call stamp,$(ECO_INPUTS),$(ORFS_SETTINGS))
+
+$(BUILD)/eco/sme.odb: $(BUILD)/stamps/eco
+	mkdir -p $(@D) $(ECO_RESULTS)
+	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(BUILD)/final/sme.odb $(ECO_RESULTS)/5_eco_start.odb
+	cp $(BUILD)/final/sme.sdc $(ECO_RESULTS)/5_eco_start.sdc
+	cp $(BUILD)/final/sme.spef $(ECO_RESULTS)/5_eco_start.spef
+	$(RUN_TIME) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > $(@D)/eco.log
+	grep '^ECO:' $(@D)/eco.log
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(@D)/finish.log
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(call keep_stage,6_final,$(ECO_RESULTS))
+	cp $(ECO_RESULTS)/6_final.gds $(@D)/sme.gds
+	cp $(ECO_RESULTS)/6_final.spef $(@D)/sme.spef
+	cp $(ECO_RESULTS)/6_final.v $(@D)/sme.v
+	$(call report_modes,6_final,$(ECO_RESULTS)/6_final.spef,FLOW_VARIANT=eco)
+
+# HAND-OFF VIEWS
+# Each corner's timing model and parasitics come from a session that holds that corner alone.
+VIEWS_INPUTS = $(BUILD)/eco/sme.odb $(SDC_FUNC) flow/views.tcl tools/tools.mk
+
+$(BUILD)/stamps/views: FORCE $(BUILD)/eco/sme.odb
+	$(call stamp,$(VIEWS_INPUTS),$(ORFS_SETTINGS))
+
+$(BUILD)/views/sme.lef: $(BUILD)/stamps/views
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(@D)/sme_model.sdc
+	cp $(@D)/sme_model.sdc $(ECO_RESULTS)/6_model.sdc
+	for corner in slow fast; do \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    SME_VIEWS=$(@D) > $(@D)/views_$$corner.log; \
+	done
+	cp $(BUILD)/eco/sme.gds $(BUILD)/eco/sme.v $(@D)
+	cp $(BUILD)/eco/sme.sdc $(@D)/sme.sdc
+	cp $(SDC_FUNC) constraints/sme_shift.sdc $(@D)
+	ls $(@D)/sme_ss.lib $(@D)/sme_ff.lib $(@D)/sme_ss.spef $(@D)/sme_ff.spef $(@D)/sme.lef
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
-	  $(ORFS_WORK)
+	  $(BUILD)/eco $(BUILD)/views $(ORFS_WORK)
 
 # CHECKS AND CI
 -include scripts/ci.mk

@@ -9,6 +9,7 @@ export SYNTH_NETLIST_FILES = $(BUILD)/synth/sme.v
 export SDC_FILE = constraints/sme_func.sdc
 # The clock tree step unsets SDC_FILE, and its hook reads the constraints again by this name.
 export SME_SDC = $(SDC_FILE)
+export SME_SHIFT_SDC = constraints/sme_shift.sdc
 
 # LIBRARIES AND CORNERS
 # RVT is the primary flavour (taps, ties, fill), and LVT and SLVT are there for the logic and for repair.
@@ -28,7 +29,7 @@ export CORE_UTILIZATION = 54
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/pre_floorplan.tcl
-export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/post_floorplan.tcl
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/pins.tcl
 export TAPCELL_TCL = $(DESIGN_DIR)/tapcell.tcl
 export PDN_TCL = $(DESIGN_DIR)/pdn.tcl
@@ -37,6 +38,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
+# The scan chains are stitched by location once the cells have their first places.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
@@ -45,13 +48,20 @@ export PLACE_DENSITY = 0.62
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# GLOBAL ROUTING
+# The repair after global routing works on the shift mode too.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/modes.tcl
+
 # REPAIR
-# Margins in ps, the platform's time unit.
-export HOLD_SLACK_MARGIN = 10
+# Margins in ps, the platform's time unit. Hold keeps 15 ps beyond the 10 ps uncertainty at both corners, so
+# that the ends which the repair leaves at its margin still meet hold after extraction.
+export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
 # CLOCK TREE
-# Timing repair waits until the constraints have been read again against the built tree.
+# The tree is built by the hook before the stock step, which keeps it as it stands. Timing repair waits until
+# the constraints have been read again against the built tree.
+export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(DESIGN_DIR)/post_cts.tcl
 

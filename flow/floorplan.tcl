@@ -85,10 +85,17 @@ foreach bank {0 1} {
 # channel of rows at least 14 um wide between their halos.
 set half_width [ord::dbu_to_microns [[[ord::get_db] findMaster fakeregfile_128x64] getWidth]]
 lassign $::env(MACRO_ROWS_HALO_X) row_halo
-set channel [expr {ceil((14.0 + 2 * $row_halo) / $site_width) * $site_width}]
+# Rows beside a halo are cut back to the site grid, so the channel gets eight sites more than its halos need.
+set channel [expr {(ceil((14.0 + 2 * $row_halo) / $site_width) + 8) * $site_width}]
+
+# Bank 0 is bank 1 moved west by a whole number of 0.432 um steps (eight sites, 12 M3 and M4 pitches, 9 M5
+# pitches), so that both pairs meet the tracks alike. Where they did not, the router could not reach the
+# mirrored pins of bank 0's low half, and that came and went with the die's width.
+set track_step [expr {8 * $site_width}]
+set pair_step [expr {ceil((2 * $half_width + $channel) / $track_step) * $track_step}]
 set right $core_right
 foreach bank {1 0} {
-  set high_x [expr {$right - $half_width}]
+  set high_x [expr {$core_right - $half_width - (1 - $bank) * $pair_step}]
   set low_x [expr {$high_x - $channel - $half_width}]
   set room [list $core_left $core_bottom $right $core_top]
   put_macro [find_macro fakeregfile_128x64 "accum.*bank\\D*$bank\\D.*half\\D*1\\D"] $high_x $core_bottom R0 $room

@@ -1,10 +1,13 @@
-# CONSTRAINTS AGAINST THE TREE
-# Port budgets count from the mean arrival at the registers, which exists only now.
-set ::clock_tree_built 1
-source $::env(SME_SDC)
+source $::env(DESIGN_DIR)/modes.tcl
+set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Every scan link from one flop's output to the next one's scan input needs a hold cell at the fast corner, so
+# hold repair may add buffers up to 40% of the instances, twice its default.
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 \
+  -verbose
 detailed_placement
 check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
