@@ -3,7 +3,7 @@ include tools/tools.mk
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
-.DEFAULT_GOAL := place
+.DEFAULT_GOAL := views
 
 BUILD ?= build
 DESIGN_JSON ?= design.json
@@ -201,5 +201,14 @@ clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
 	  $(BUILD)/eco $(BUILD)/views $(ORFS_WORK)
 
+# SIGN-OFF
+# The whole run and the project's own checks both run, whatever the first finds.
+.PHONY: signoff
+signoff: $(BUILD)/views/sme.lef
+	status=0; \
+	signoff run signoff/sme.toml --out $(BUILD)/signoff-full || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
 # CHECKS AND CI
--include scripts/ci.mk
+include scripts/ci.mk

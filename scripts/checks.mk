@@ -16,7 +16,7 @@ SYNC_FIRST := *_sync.meta*
 FLOORPLAN_STAGE ?= place
 PLACED_STAGE ?= place
 CLOCK_STAGE ?= cts
-FINAL_STAGE ?= final
+FINAL_STAGE ?= eco
 FLOORPLAN_DEF = $(BUILD)/$(FLOORPLAN_STAGE)/sme.def
 FLOORPLAN_CONFIG = flow/config.mk
 FLOORPLAN_NETLIST = $(CHECKS)/netlists/$(FLOORPLAN_STAGE).v
@@ -104,6 +104,6 @@ scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
 checks:
 	status=0; \
 	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift; do \
-	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=$(FINAL_STAGE) CLOCK_STAGE=$(FINAL_STAGE) || status=1; \
+	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) || status=1; \
 	done; \
 	exit $$status

@@ -1,7 +1,7 @@
 include scripts/checks.mk
 
 CI_OUT := $(BUILD)/ci
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
