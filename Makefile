@@ -201,6 +201,13 @@ clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
 	  $(BUILD)/eco $(BUILD)/views $(ORFS_WORK)
 
+# LAYOUT PICTURE
+# A small picture of the signed-off layout for the README, at 0.3 um a pixel.
+.PHONY: picture
+picture: $(BUILD)/eco/sme.odb
+	QT_QPA_PLATFORM=offscreen SME_DEF=$(BUILD)/eco/sme.def SME_IMAGE=doc/sme_layout.png SME_IMAGE_RESOLUTION=0.3 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/eco/picture.log
+
 # SIGN-OFF
 # The whole run and the project's own checks both run, whatever the first finds.
 .PHONY: signoff

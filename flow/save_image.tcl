@@ -8,5 +8,6 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def $::env(SME_DEF)
 
 # The supply grid and the rows would hide the cells.
-save_image -resolution 0.1 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+set resolution [expr {[info exists ::env(SME_IMAGE_RESOLUTION)] ? $::env(SME_IMAGE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   -display_option {Rows/asap7sc7p5t false} $::env(SME_IMAGE)

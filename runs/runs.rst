@@ -1,0 +1,85 @@
+Runs
+====
+
+Every run of the flow that decided something, in order. Slack is in ps at
+SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
+"flow" figures are the flow's own estimates or its extracted timing, "sign-off"
+figures come from the whole sign-off run. Area is the standard-cell area in
+um2, without macros. Overflow is the global router's, in tracks. A record of
+each run is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+   * - ``01_first_flow``
+     - 4f8fef1
+     - final (stock tree, no scan)
+     - +81.8 (flow; placed +68.6)
+     - 0
+     - met (3,182 hold buffers)
+     - not recorded
+     - 0
+     - 5,006 (synthesis)
+   * - ``02_scan``
+     - uncommitted scripts, RTL a7c21df
+     - place
+     - +29.3 (flow, placed)
+     - 0
+     - not timed
+     - n/a
+     - n/a
+     - not recorded
+   * - ``03_clock_tree``
+     - uncommitted scripts, RTL a7c21df
+     - cts
+     - +6.6 to +23 (flow)
+     - 0
+     - -373 at the register files
+     - n/a
+     - n/a
+     - not recorded
+   * - ``04_accumulator_channel``
+     - uncommitted scripts, RTL a7c21df
+     - route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 8, then 17 (free tracks)
+     - 476, then 0
+     - not recorded
+   * - ``05_first_signoff``
+     - uncommitted scripts, RTL a7c21df
+     - sign-off
+     - +47.5 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - not recorded
+     - 0
+     - not recorded
+   * - ``06_second_signoff``
+     - uncommitted scripts, RTL d1cf4ff
+     - sign-off
+     - +45.1 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 3
+     - 0
+     - 6,591
+   * - ``07_third_signoff``
+     - 1f8a8ad
+     - sign-off
+     - +37.8 (sign-off)
+     - 0
+     - +11.8 (sign-off)
+     - 4
+     - 0
+     - 6,623
