@@ -129,6 +129,10 @@ module sme_accum
                 | ({128{a1_take_near2}} & 128'(a3_value))
                 | ({128{a1_take_near3}} & 128'(a4_value));
 
+  // CLEARED ROWS START FROM ZERO
+  cleared_from_zero: assert property (@(posedge clk) disable iff (!rst_n)
+    a0_valid && a0_clear |=> a1_old == '0 && !a1_take_near1);
+
   // A2 ADD
   sums_t   a2_sum;
   values_t a2_old;
