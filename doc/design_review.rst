@@ -50,9 +50,9 @@ that part of the fix is still without a test.
      - ``clear`` forces the old value to zero after every bypass select.
      - Bench ``test=chains``: two R = 8 instructions meeting at each
        distance from 1 to 8, with and without ``clear``, against the
-       model. The assertion on the cleared old value inside the
-       accumulator is open.
-     - Open: the bench passes, and the assertion is not written
+       model; assertion ``cleared_from_zero`` in ``sme_accum`` (seen to
+       fail with ``clear`` dropped from the distance-1 select).
+     - Passes
    * - R4
      - A grant that is only captured leaves the request flops presenting
        the granted read again, so every read takes two GRF slots.
@@ -84,10 +84,12 @@ that part of the fix is still without a test.
        synchronous reset, so a credit counter keeps a random value.
      - Medium
      - Every gate's enable is forced on while its domain is in reset.
-     - Bench ``test=powerup``; sign-off gatesim from random and all-ones
-       starts; ``make reset4state`` (four-state, every control output
-       known after reset).
-     - Passes on the RTL; gatesim not run yet
+     - Assertion ``open_in_reset`` in ``sme_clock_gate`` (seen to fail
+       with the forced-on term removed); bench ``test=powerup`` and
+       ``test=shift`` check every port-visible state right after reset;
+       sign-off gatesim from three random starts and all ones;
+       ``make reset4state``.
+     - Passes (gatesim 22 of 22 in run 07)
    * - R8
      - A fabric reset tears a write in flight, and after a short core
        reset a stale acknowledge answers the next read.
@@ -109,8 +111,8 @@ that part of the fix is still without a test.
        outputs high while the core is in reset; ``make reset4state``
        checks them low at the fall of ``rst_n``; sign-off check
        ``crossings`` on the reset synchronizer that drives the gate.
-     - Open: the bench and reset check pass, and ``crossings`` fails
-       because the synchronizer's first flop feeds two flops
+     - Passes: the port gate now has a synchronizer of its own, and
+       ``crossings`` passes in run 07
    * - R10
      - Both staging and all four accumulator macros in one east column
        need 228 um of a 167 um die, and a 2 x 2 block closes pins into a
@@ -129,7 +131,8 @@ that part of the fix is still without a test.
        estimated on M5, one gate level per flop, aims of 300 ps and 60 ps.
      - ``make clock-tree`` after the tree stage and after routing
        (insertion delay and skew at SS).
-     - Passes after the tree: 312 ps, 57 ps
+     - Passes: 205.6 ps and 39.3 ps after routing (run 07); sign-off
+       gives 200.3 ps mean insertion and 38.1 ps skew
    * - R12
      - The flop table added to 7,512 instead of 5,500 and left out some
        950 more, so the outline started at 59.5% and not 54%.
@@ -138,4 +141,5 @@ that part of the fix is still without a test.
        the first synthesized area.
      - Synthesis summary (flops, cell area) and ``make check-floorplan``
        (utilization of the placed floorplan).
-     - Passes: 10,433 flops, 54.9% placed
+     - Passes: 10,326 flops, 53.7% at the floorplan and 55% placed
+       (run 07)
