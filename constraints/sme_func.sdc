@@ -12,6 +12,11 @@ set_case_analysis 0 [get_ports test_mode]
 if {[info exists ::env(SIGNOFF_MODE)]} {
   # no scan shift in functional mode
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en only opens the gates in front of scan_out, and it is static in functional mode. The path switches in
+  # shift mode alone, where its own constraints time it at 10 ns; timed here against the 470 ps and 375 ps
+  # budgets it could not meet and drew repair into the whole clock.
+  set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
 }
 
 # DRIVERS AND LOADS

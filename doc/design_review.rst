@@ -28,8 +28,8 @@ that part of the fix is still without a test.
        11.5 cycles, because 16 credits taken R at a time run out within
        the 13 to 16 cycle credit loop.
      - High
-     - One credit per row, taken at the feeder, and a writeback FIFO of
-       the credit loop plus two (``WB_DEPTH``).
+     - One credit per row, taken at the feeder, and a writeback FIFO as
+       deep as the measured credit loop (``WB_DEPTH`` = 17).
      - Bench ``test=workload``: issue interval at most 8.0 and
        ``CNT_STALL_CREDIT`` at 0; sign-off goal
        ``bench_issue_interval_cycles``.

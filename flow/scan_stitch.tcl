@@ -160,15 +160,19 @@ for {set k 0} {$k < $chain_count} {incr k} {
 
 # PORT BUFFERS
 # Every scan port gets a buffer of its own beside its pin.
+proc place_at_pin {inst port} {
+  set bterm [[ord::get_db_block] findBTerm $port]
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  $inst setLocation [$pin_box xMin] [$pin_box yMin]
+  $inst setPlacementStatus PLACED
+}
+
 proc port_buffer {port {source ""}} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm $port]
-  set port_net [$bterm getNet]
+  set port_net [[$block findBTerm $port] getNet]
   set name [string map {[ _ ] {}} $port]
   set buffer [odb::dbInst_create $block $::buffer_master ${name}_buffer]
-  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
-  $buffer setPlacementStatus PLACED
+  place_at_pin $buffer $port
   if {$source eq ""} {
     set net [odb::dbNet_create $block ${name}_chain]
     [$buffer findITerm A] connect $port_net
@@ -182,6 +186,10 @@ proc port_buffer {port {source ""}} {
 
 # STITCHING
 # The scan flop has only QN, so each flop inverts the pattern, and a chain of odd length inverts it end to end.
+# Each chain reaches its port buffer through an AND with scan_en, so that the output is 0 in functional mode,
+# where the chain's last flop has no reset.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_enable [[$block findBTerm scan_en] getNet] ;# at the pin, ahead of the scan enable tree
 set record [open $::env(RESULTS_DIR)/scan_chains.f w]
 set table [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $record "+chains=$chain_count"
@@ -196,7 +204,13 @@ foreach chain $chains {
     set previous [[$inst findITerm QN] getNet]
     puts $table "$k\t[incr position]\t[$inst getName]"
   }
-  port_buffer "scan_out\[$k\]" $previous
+  set gate [odb::dbInst_create $block $gate_master scan_out_${k}_gate]
+  place_at_pin $gate "scan_out\[$k\]"
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $scan_enable
+  set gated [odb::dbNet_create $block scan_out_${k}_gated]
+  [$gate findITerm Y] connect $gated
+  port_buffer "scan_out\[$k\]" $gated
   puts $record "+length$k=[llength $chain]"
   puts $record "+invert$k=[expr {[llength $chain] % 2}]"
   utl::report "Scan chain $k: [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
@@ -212,3 +226,5 @@ if {[llength [$tie_net getITerms]] > 1} {
 }
 odb::dbInst_destroy $tie
 odb::dbNet_destroy $tie_net
+
+global_connect

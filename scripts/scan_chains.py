@@ -12,6 +12,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 SCAN_FLOP = re.compile(r"^SDF[HL]")
 FLOP = re.compile(r"^(DFF|SDF|ASYNC_DFF)")
 CLOCK_GATE = re.compile(r"^ICG")
+AND_GATE = re.compile(r"^AND2")
 TIE = re.compile(r"^TIE(HI|LO)")
 
 
@@ -31,6 +32,12 @@ def follow(design, bit, through_inverters=True):
         else:
             return bit, driver, inverted
     raise ValueError(f"buffer loop at {bit}")
+
+
+def from_scan_enable(design, bit):
+    """Whether a net carries scan_en itself, through buffers and an even number of inverters."""
+    source, driver, inverted = follow(design, bit)
+    return driver is None and not inverted and source == design.find("scan_en")
 
 
 def clock_domains(design, clocks):
@@ -95,6 +102,13 @@ def trace(design, index):
             # The kit's scan flops drive QN alone, so every flop inverts what passes along the chain.
             parity ^= 1
             bit = instance.pins["SI"][0]
+        elif AND_GATE.match(instance.cell) and pin == "Y":
+            chain_inputs = [instance.pins[name][0] for name in ("A", "B")
+                            if not from_scan_enable(design, instance.pins[name][0])]
+            if len(chain_inputs) != 1:
+                return flops, parity, \
+                    f"chain {index} passes {instance.cell} {instance.name} without scan_en on one input"
+            bit = chain_inputs[0]
         else:
             return flops, parity, f"chain {index} passes {instance.cell} {instance.name} pin {pin}"
     return flops, parity, f"chain {index} has no end"

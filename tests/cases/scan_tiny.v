@@ -12,13 +12,13 @@ module sme (clk, hclk, rst_n, ahb_hresetn, scan_en, test_mode, scan_in, scan_out
 
   wire core_reset_n, reset_meta, gated_clk, request, request_meta, request_sync;
   wire h0_q, h1_q;
-  wire c10_q, c11_q, c12_q;
+  wire c10_q, c11_q, c12_q, c12_g;
   wire c20_q, c21_q, c22_q;
   wire c30_q, c31_q, c32_q;
   wire c40_q, c40_n, c41_q;
   wire c50_q, c52_q;
   wire c60_q, c61_q, c62_q;
-  wire c70_q, c71_q, c71_b;
+  wire c70_q, c71_q, c71_g, c71_b, scan_en_b;
   wire sum, mix;
 
   // RESET SYNCHRONIZER, NOT SCANNED
@@ -30,11 +30,12 @@ module sme (clk, hclk, rst_n, ahb_hresetn, scan_en, test_mode, scan_in, scan_out
   SDFHx1_ASAP7_75t_R h1 (.CLK(hclk), .D(h0_q), .QN(request), .SE(scan_en), .SI(h0_q));
   assign scan_out[0] = request;
 
-  // CHAIN 1
+  // CHAIN 1, AN AND WITH SCAN_EN BEFORE ITS OUTPUT
   SDFHx1_ASAP7_75t_R c10 (.CLK(clk), .D(data_in), .QN(c10_q), .SE(scan_en), .SI(scan_in[1]));
   SDFHx1_ASAP7_75t_R c11 (.CLK(clk), .D(c10_q), .QN(c11_q), .SE(scan_en), .SI(c10_q));
   SDFHx1_ASAP7_75t_R c12 (.CLK(clk), .D(c11_q), .QN(c12_q), .SE(scan_en), .SI(c11_q));
-  assign scan_out[1] = c12_q;
+  AND2x2_ASAP7_75t_R c12_gate (.A(c12_q), .B(scan_en), .Y(c12_g));
+  assign scan_out[1] = c12_g;
 
   // CHAIN 2
   SDFHx1_ASAP7_75t_R c20 (.CLK(clk), .D(c12_q), .QN(c20_q), .SE(scan_en), .SI(scan_in[2]));
@@ -67,11 +68,13 @@ module sme (clk, hclk, rst_n, ahb_hresetn, scan_en, test_mode, scan_in, scan_out
   SDFHx1_ASAP7_75t_R c62 (.CLK(gated_clk), .D(c61_q), .QN(c62_q), .SE(scan_en), .SI(c61_q));
   assign scan_out[6] = c62_q;
 
-  // CHAIN 7, A BUFFER BEFORE ITS OUTPUT
+  // CHAIN 7, AN AND WITH BUFFERED SCAN_EN AND A BUFFER BEFORE ITS OUTPUT
   XOR2xp5_ASAP7_75t_R c70_mix (.A(c62_q), .B(test_mode), .Y(mix));
   SDFHx1_ASAP7_75t_R c70 (.CLK(clk), .D(mix), .QN(c70_q), .SE(scan_en), .SI(scan_in[7]));
   SDFHx1_ASAP7_75t_R c71 (.CLK(clk), .D(c70_q), .QN(c71_q), .SE(scan_en), .SI(c70_q));
-  BUFx2_ASAP7_75t_R c71_buf (.A(c71_q), .Y(c71_b));
+  BUFx2_ASAP7_75t_R scan_en_buf (.A(scan_en), .Y(scan_en_b));
+  AND2x2_ASAP7_75t_R c71_gate (.A(scan_en_b), .B(c71_q), .Y(c71_g));
+  BUFx2_ASAP7_75t_R c71_buf (.A(c71_g), .Y(c71_b));
   assign scan_out[7] = c71_b;
 
   AND2x2_ASAP7_75t_R out_and (.A(c71_q), .B(core_reset_n), .Y(sum));
