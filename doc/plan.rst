@@ -362,3 +362,17 @@ The main sizes follow from the data path:
   constant fixes its top four sum bits at one and nine carry bits at zero
   for every operand, and every carry word's two low bits are zero. These
   bits take no flop.
+- Planned size: with ``CHANNELS`` at 4, its largest value, the first
+  synthesis gave 28,749 cells and 10,433 flops (5,006 um2), and the routed
+  block places 39,148 cells, about 7,800 of them hold buffers. The plan's
+  48,000 placed cells assumed more logic than the function needs, so the
+  planned size is corrected to about 39,000 placed cells rather than padded.
+- Outline: the frozen RTL's synthesized area with scan flops, taps and the
+  4,236 um2 of macros fills 54% of a core of 110.7 x 167.13 um, in a die of
+  112.86 x 169.29 um (19,106 um2), 1.5 times as tall as wide.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 442a787. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message.

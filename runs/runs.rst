@@ -6,7 +6,8 @@ SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
 "flow" figures are the flow's own estimates or its extracted timing, "sign-off"
 figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
-each run is in the file named in the first column.
+each run is in the file named in the first column. The sign-off command
+writes runs/signoff.csv with ``--record``; it holds the figures of run 08.
 
 .. list-table::
    :header-rows: 1
@@ -83,3 +84,12 @@ each run is in the file named in the first column.
      - 4
      - 0
      - 6,623
+   * - ``08_signoff_pass``
+     - f69c376
+     - sign-off, PASS
+     - +18.0 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 3, then 4 after repair (free tracks)
+     - 0
+     - 6,654

@@ -104,6 +104,7 @@ scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
 checks:
 	status=0; \
 	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift; do \
-	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) || status=1; \
+	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) \
+	    CLOCK_SPEF=$(BUILD)/$(FINAL_STAGE)/sme.spef || status=1; \
 	done; \
 	exit $$status
