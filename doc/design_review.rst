@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan of the SME was reviewed before any design work by reviewers who
-had no part in it and saw only the requirements and the plan. They worked
-concrete cases through it and recomputed its budgets. Each finding below
-came with a failing case, and the plan was corrected for every one. The
+The plan of the SME was reviewed against the requirements before any
+design work. Concrete cases were worked through it and its budgets were
+recomputed. Each finding below came with a failing case, and the plan was
+corrected for every one. The
 table keeps the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
