@@ -93,3 +93,12 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 08.
      - 3, then 4 after repair (free tracks)
      - 0
      - 6,654
+   * - ``09_clean_rebuild``
+     - 2899821
+     - sign-off, PASS, from a fresh clone
+     - +18.0 (sign-off)
+     - 0
+     - +9.8 (sign-off)
+     - 3, then 4 after repair (free tracks)
+     - 0
+     - 6,654

@@ -49,8 +49,10 @@ typical Liberty view, taken at every corner with a 10% derate.
 ## State
 
 Closed: every sign-off check and every own check passes, and `signoff/pending`
-is empty. CI (`make ci`) passed on commit f69c376 in a fresh clone, in about
-seven minutes.
+is empty. On a fresh clone of commit 2899821, CI (`make ci`) passed in about
+seven minutes, and `make signoff` rebuilt the block from scratch to SIGNOFF
+PASS (29 checks, `record` included, every figure equal to run 08's) with every
+own check passing (run 09).
 
 Open, and known:
 
