@@ -86,8 +86,9 @@ set_input_delay {*}$fabric -max 470 -add_delay $test_controls
 set_input_delay {*}$fabric -min 0 -add_delay $test_controls
 
 # CORE RESET
-# rst_n is asynchronous and clears the reset synchronizer at once. One clk period bounds its path from the pin,
-# and its release is left to the synchronizer rather than checked for hold.
+# rst_n is asynchronous and clears the first two flops of the reset synchronizer at once. Its paths end at the
+# synchronizer's next flop, which resolves it. One clk period bounds them, and the release is left to the
+# synchronizer rather than checked for hold.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 937.5
 set_false_path -hold -from [get_ports rst_n]
 

@@ -90,9 +90,13 @@ Port budgets count from the mean clock arrival at the block's registers.
 Hold is met inside the block with zero input and output delay. Inputs are
 characterized with a ``BUFx4_ASAP7_75t_R`` driver and outputs with 5 fF.
 
-``rst_n`` is asynchronous; the block synchronizes it. ``ahb_hresetn`` must be
-released synchronously to ``hclk``, as AHB-Lite requires, and is timed as an
-AHB input.
+``rst_n`` is asynchronous, and the block synchronizes both its edges. The
+core enters reset two ``clk`` edges after the first edge that sees
+``rst_n`` low, and the handshake outputs fall with it, just after an edge.
+No port path depends on ``rst_n`` combinationally, so the GRF and the
+dispatcher can keep running through a reset of the SME alone.
+``ahb_hresetn`` must be released synchronously to ``hclk``, as AHB-Lite
+requires, and is timed as an AHB input.
 
 Power
 -----
@@ -108,7 +112,7 @@ the chip's budget.
 Test
 ----
 
-Eight scan chains hold every flop but the four of the reset synchronizer.
+Eight scan chains hold every flop but the five of the reset synchronizer.
 Chain 0 holds the 85 ``hclk`` flops, chains 1 to 7 the ``clk`` flops, 1,462
 or 1,463 each. In shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The chains use scan flops with an inverted output, so

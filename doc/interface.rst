@@ -24,9 +24,12 @@ Clocks and resets
        sampled and driven on its rising edge.
    * - ``rst_n``
      - in
-     - Core reset, active low. Asserted asynchronously, released through a
-       two-flop synchronizer, so the core leaves reset at the second rising
-       edge of ``clk`` after ``rst_n`` rises.
+     - Core reset, active low, asynchronous. The block synchronizes both
+       edges. Counting the first rising edge of ``clk`` that sees ``rst_n``
+       low as edge 1, the core is in reset from edge 3. Counting the first
+       edge that sees it high again as edge 1, the core works normally from
+       edge 5. A pulse shorter than a cycle is still seen. A change of
+       ``rst_n`` close to an edge may be seen one edge later.
    * - ``hclk``
      - in
      - Fabric clock, 2.5 ns (400 MHz), asynchronous to ``clk``. Clocks the
@@ -45,9 +48,14 @@ A core reset (``rst_n`` low) alone:
 
 - drops every instruction in the engine, GRF read data still in flight and
   every writeback row not yet taken by the GRF;
-- forces ``disp_ready``, ``rf_rd_req`` and ``rf_wr_valid`` low from the moment
-  ``rst_n`` falls, so that no handshake completes at any edge while the core
-  is in reset, the first edge included;
+- forces ``disp_ready``, ``rf_rd_req``, ``rf_wr_valid`` and ``disp_idle``
+  low after the edge before the first one in reset, so that no handshake
+  completes at an edge where the core is in reset. These outputs change
+  only just after a rising edge of ``clk``, in reset as in normal work, so
+  a neighbour that keeps running never sees one change inside its setup
+  window. Handshakes at the two edges before the core is in reset complete
+  as usual: a GRF write then taken is done, and an instruction or GRF read
+  data then taken is dropped with the rest;
 - returns ``CTRL`` to its reset value (``count_en`` set) and clears
   ``SCRATCH`` and every counter;
 - leaves the accumulator SRAM contents undefined. Software starts a row with
@@ -85,12 +93,16 @@ Dispatcher port
      - out
      - The engine takes the instruction at this edge if ``disp_valid`` is
        high. Driven from a flop, gated low while the core is in reset.
+       Changes only after a rising edge of ``clk``.
    * - ``disp_idle``
      - out
      - High when no instruction is in the engine: the queues are empty, no
        row is in the array or the accumulator pipe, and every writeback
-       row has been taken by the GRF. Low from the cycle after an
-       instruction is taken. Low while the core is in reset.
+       row has been taken by the GRF. The take itself clears it, so it is
+       low from the cycle after an instruction is taken until after the
+       edge that takes that instruction's last GRF write. A dispatcher may
+       therefore issue an instruction that reads any register in a cycle
+       in which ``disp_idle`` is high. Low while the core is in reset.
 
 An instruction is taken at a rising edge of ``clk`` where ``disp_valid`` and
 ``disp_ready`` are both high. ``disp_valid`` may rise or fall in any cycle,
@@ -206,7 +218,7 @@ GRF read port
    * - ``rf_rd_req``
      - out
      - A read of register ``rf_rd_addr`` is requested. Low while the core is
-       in reset.
+       in reset, and changes only after a rising edge of ``clk``.
    * - ``rf_rd_addr[6:0]``
      - out
      - Register number.
@@ -244,7 +256,8 @@ GRF write port
    * - ``rf_wr_valid``
      - out
      - A row half is on ``rf_wr_addr``, ``rf_wr_half`` and ``rf_wr_data``.
-       Driven from a flop, gated low while the core is in reset.
+       Driven from a flop, gated low while the core is in reset. Changes
+       only after a rising edge of ``clk``.
    * - ``rf_wr_ready``
      - in
      - The GRF takes the write at this edge.
@@ -329,7 +342,9 @@ Any other transfer to a core register is passed to the core. The slave
 holds ``ahb_hreadyout`` low until the core answers, which takes several
 ``hclk`` cycles, and then ends with OKAY. If the core enters reset while
 the slave waits, the transfer ends with ERROR and the core's late answer,
-if any, is discarded. The next transfer is never answered with an earlier
+if any, is discarded. A read that ends OKAY returns the register's value
+at the moment the core performed it, even when a core reset follows before
+the slave has taken the answer. The next transfer is never answered with an earlier
 transfer's data. A write to a read-only register ends OKAY and changes
 nothing.
 

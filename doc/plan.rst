@@ -70,8 +70,9 @@ Instruction queue
 A two-entry skid buffer registers ``disp_valid`` and ``disp_instr`` at the
 north edge, so ``disp_ready`` comes straight from a flop. Behind it a
 4-entry queue feeds the gather. ``disp_ready`` is the skid buffer's
-not-full flop ANDed with the synchronized core reset, which asserts
-asynchronously.
+not-full flop ANDed with the port copy of the synchronized core reset.
+Both are flops on ``clk``, so ``disp_ready`` changes only after a rising
+edge.
 
 Region gather
 ~~~~~~~~~~~~~
@@ -237,7 +238,11 @@ acknowledge whose tag matches its request, ends the transfer, and drops the
 request; the core then drops the acknowledge (four-phase). Because the held
 fields take no reset and the tag is checked, a reset of either side can
 neither tear an access nor match a late acknowledge to the next one (review
-finding R8). The slave also sees the core reset through a synchronizer and
+finding R8). The held read data and the echoed tag take no reset either.
+They are loaded only at the cycle that performs a request, and the core
+performs no new request until the slave has dropped the old one, so they
+stay stable while the slave captures them, even across a core reset
+(review finding R15). The slave also sees the core reset through a synchronizer and
 answers ERROR at once while it is asserted (review finding R9 and the
 interface's ERROR rules).
 
@@ -248,18 +253,31 @@ Clocks, resets and test
   synchronizers; ``hclk`` drives those. The only crossings are the register
   handshake (request, tag and held fields into the core; acknowledge, tag
   and read data back) and the reset status of each domain.
-- ``rst_n`` passes through ``sme_reset_sync``, which asserts at once and
-  releases after two ``clk`` edges. Its output is the synchronous reset of
-  every core flop, and it gates ``disp_ready``, ``rf_rd_req`` and
-  ``rf_wr_valid`` directly, so no handshake completes at the first edge of
-  a reset (review finding R9). ``test_mode`` bypasses the synchronizer.
+- ``rst_n`` passes through ``sme_reset_sync``. It clears the first two
+  flops at once, so that a pulse shorter than a cycle is still seen. A
+  third flop resolves the asynchronous clear, and two last-stage flops,
+  loaded from the third at the same edge, give the core reset and the gate
+  of the handshake outputs. The core therefore enters reset on a clock
+  edge, two edges after the first edge that sees ``rst_n`` low, and leaves
+  it four edges after the first edge that sees ``rst_n`` high. The core
+  reset is the synchronous reset of every core flop and forces the clock
+  gates open. ``test_mode`` bypasses the synchronizer.
+- The gate forces ``disp_ready``, ``rf_rd_req``, ``rf_wr_valid`` and
+  ``disp_idle`` low in the same cycle in which the core reset asserts, so
+  no handshake completes at an edge where the logic behind it is in reset
+  (review finding R9). Because the gate is a flop, these outputs change
+  only after a rising edge of ``clk``, and a neighbour that keeps running
+  through the core's reset never sees one change inside its setup window
+  (review finding R14). Handshakes at the two edges before the core reset
+  asserts complete normally, and the reset then drops what they brought
+  in.
 - ``ahb_hresetn`` is the synchronous reset of the ``hclk`` flops, so a
   transfer in the first cycle after its release is taken (review finding
   R6). The core needs no copy of it: the handshake's request simply falls,
   and the core drops its acknowledge as in any four-phase return.
-- ``sme_reset_sync`` holds a second two-flop chain whose output gates only
-  the handshake outputs. The core reset itself fans out to some 10,000
-  flops, and gating the ports from that net cost 149 ps in synthesis.
+- The gate of the handshake outputs is a flop of its own because the core
+  reset fans out to some 10,000 flops, and gating the ports from that net
+  cost 149 ps in synthesis.
 - No ASAP7 scan flop has an asynchronous reset, so every flop but the two
   in the reset synchronizer takes a synchronous reset, or none where the
   data is qualified by a valid bit.

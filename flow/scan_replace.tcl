@@ -10,11 +10,15 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 
 # SCAN FLOPS
 # A master cannot be swapped for one with more pins, so each plain flop is made again as the scan flop of the
-# same drive and flavour, under its own name and on its own nets. The reset synchronizer's flops have an
-# asynchronous reset, which no scan flop has, and stay as they are.
+# same drive and flavour, under its own name and on its own nets. The reset synchronizer stays out of the
+# chains: its first two flops have an asynchronous reset, which no scan flop has, and test_mode bypasses the
+# other three.
 set replaced 0
 foreach inst [$block getInsts] {
   if {![regexp {^DFFHQN(x[0-9]+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive flavour]} {
+    continue
+  }
+  if {[string match *u_reset_sync* [$inst getName]]} {
     continue
   }
   set scan_master [[ord::get_db] findMaster SDFH${drive}_ASAP7_75t_$flavour]

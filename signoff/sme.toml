@@ -68,24 +68,10 @@ modes = ["shift"]
 reason = "in scan modes test_mode takes the reset synchroniser out of the path, so rst_n reaches the core flops directly and is held inactive while shifting"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["*.u_gate.u_icg"]
-modes = ["func"]
-reason = "the synchronised core reset holds every clock gate open so that gated flops see it; the gate's latch takes its enable only while the clock is low, so the asynchronous assertion cannot cut a clock pulse, and the release comes from the synchroniser's last flop and is timed"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
-modes = ["func"]
-reason = "these flops read the port gate of the handshake outputs, which follows the reset's assertion at once; the synchronised reset clears them at the same moment and holds them for two more clk edges, so a value taken at the asserting edge never leaves them"
-
-[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through the two flops of sme_reset_sync"
+reason = "clears the first two flops of sme_reset_sync at once; three more clk flops resolve it, so the core reset and the gate of the handshake outputs assert and release on clk"
 
 # POWER
 [power]

@@ -96,11 +96,13 @@ module reset4state_tb;
     repeat (4) @(posedge clk);
 
     // CORE RESET ASSERTED BETWEEN EDGES
+    // The handshake outputs are gated low from the second rising edge after the fall.
     #0.2 rst_n = 1'b0;
+    repeat (2) @(posedge clk);
     #0.05;
     foreach (names[i])
-      if (i <= 3 && i != 1)
-        expect_value(i, 1'b0, "at the fall of rst_n");
+      if (i <= 3)
+        expect_value(i, 1'b0, "two edges after the fall of rst_n");
 
     // BOTH RESETS HELD
     repeat (6) @(posedge hclk);
@@ -120,7 +122,7 @@ module reset4state_tb;
     #0.1 ahb_hresetn = 1'b1;
     @(negedge clk);
     rst_n = 1'b1;
-    repeat (3) @(posedge clk);
+    repeat (5) @(posedge clk);
 
     // AFTER RESET, AT EVERY EDGE OF EITHER CLOCK
     fork
