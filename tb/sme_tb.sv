@@ -108,9 +108,12 @@ module sme_tb;
   end
 
   // CLOCKS
+  real next_rise = 0.0;
+
   initial begin : core_clock
     #0.01;
     forever begin
+      next_rise = $realtime + period_ns / 2.0;
       #(period_ns / 2.0) clk = 1;
       #(period_ns / 2.0) clk = 0;
     end
@@ -142,12 +145,14 @@ module sme_tb;
   endfunction
 
   // RESET VIEW OF THE CORE
-  // An edge is forbidden from the first edge with rst_n low up to the second
-  // edge after its release, when the synchronizer lets the core go.
+  // The core is in reset at an edge from the third edge after rst_n falls up
+  // to the fourth edge after it rises. The two edges after the fall work as
+  // usual, and an edge in reset is forbidden to every handshake.
   int unsigned cycle = 0;
   bit          checks_on = 0;
   bit          rst_fell_clk = 0;
   bit          rst_fell_hclk = 0;
+  int          fall_edges = 1000;
   int          release_edges = 0;
   int          reset_edges = 0;
   bit          flushed = 0;
@@ -237,6 +242,7 @@ module sme_tb;
   int  wr_long_max = 60;
   int  wr_low = 0;
   int  p_present = 100;
+  bit  idle_gate = 0;          // offer an instruction on disp_idle alone, with no scoreboard
   int  p_withdraw = 0;
   int  p_swap = 0;
   logic gnt_allow = 1;
@@ -336,6 +342,11 @@ module sme_tb;
     int unsigned index = model.count;
 
     read_list(instr, list);
+    if (idle_gate)
+      foreach (list[i])
+        if (pending_wr[list[i]] > 0)
+          fail($sformatf("instruction offered on disp_idle reads r%0d, which an instruction in the engine still writes",
+                         list[i]));
     foreach (list[i]) begin
       exp_reads.push_back('{list[i], index});
       if (model.grf[list[i]] != grf_mem[list[i]])
@@ -398,10 +409,14 @@ module sme_tb;
       release_edges = 1;
     else if (release_edges < 1000)
       release_edges++;
+    if (rst_fell_clk)
+      fall_edges = 1;
+    else if (fall_edges < 1000)
+      fall_edges++;
     rst_fell_clk = 0;
 
     // test_mode takes the synchronizer out of the reset's path
-    forbidden = test_mode ? low : release_edges <= 2;
+    forbidden = test_mode ? low : fall_edges >= 3 && release_edges <= 4;
     reset_edges = forbidden ? reset_edges + 1 : 0;
     if (scan_shift)
       checks_on = 0;
@@ -424,7 +439,7 @@ module sme_tb;
         fail("rf_rd_req is not low while the core is in reset");
       if (rf_wr_valid !== 1'b0)
         fail("rf_wr_valid is not low while the core is in reset");
-      if (reset_edges >= 2 && disp_idle !== 1'b0)
+      if (disp_idle !== 1'b0)
         fail("disp_idle is not low while the core is in reset");
       taken_last = 0;
     end else if (checks_on) begin
@@ -504,6 +519,50 @@ module sme_tb;
                      exp_reads.size(), exp_writes.size()));
   end
 
+  // OUTPUTS MOVE ONLY AT A CLOCK EDGE
+  // A core reset must not change a handshake output between edges, where a
+  // running neighbour could sample it in its setup window. Only test_mode
+  // lets rst_n act directly.
+  typedef struct {
+    real     at;
+    string   name;
+  } output_change_t;
+
+  realtime        last_rise = 0.0;
+  output_change_t output_changes [$];
+
+  function automatic void note_change(string name);
+    output_change_t change;
+    change.at = $realtime;
+    change.name = name;
+    if (checks_on && !test_mode)
+      output_changes.push_back(change);
+  endfunction
+
+  always @(posedge clk)
+    last_rise = $realtime;
+
+  always @(disp_ready)
+    note_change("disp_ready");
+
+  always @(disp_idle)
+    note_change("disp_idle");
+
+  always @(rf_rd_req)
+    note_change("rf_rd_req");
+
+  always @(rf_wr_valid)
+    note_change("rf_wr_valid");
+
+  always @(negedge clk) begin
+    foreach (output_changes[i]) begin
+      if (output_changes[i].at != last_rise)
+        fail($sformatf("%s changed at %0.3f ns, %0.3f ns after the last rising edge of clk",
+                       output_changes[i].name, output_changes[i].at, output_changes[i].at - last_rise));
+    end
+    output_changes.delete();
+  end
+
   // GRF AND DISPATCHER DRIVERS
   // Inputs change at the falling edge, away from every rising edge of a gated clock.
   always @(negedge clk) begin : core_drivers
@@ -542,7 +601,8 @@ module sme_tb;
         define_rows(0);
       end
     end
-    if (!presenting && instr_q.size() > 0 && chance(p_present) && hazard_free(instr_q[0])) begin
+    if (!presenting && instr_q.size() > 0 && chance(p_present)
+        && (idle_gate ? disp_idle === 1'b1 : hazard_free(instr_q[0]))) begin
       define_rows(0);
       presenting = 1;
     end
@@ -768,7 +828,12 @@ module sme_tb;
 
   // hclk edges after rst_n rises by which the slave sees the core ready
   function automatic int core_settled();
-    return 9 + 3 * core_span();
+    return 9 + 5 * core_span();
+  endfunction
+
+  // hclk edges after rst_n falls by which the slave sees the core in reset
+  function automatic int core_entered();
+    return 3 + 3 * core_span();
   endfunction
 
   function automatic bit mapped(bit [11:0] addr);
@@ -858,7 +923,7 @@ module sme_tb;
               fail($sformatf("STATUS reads 0x%08h", ahb_hrdata));
           FSTAT[11:2]:
             if (ahb_hrdata[31:1] !== 0
-                || (core_low_h >= 4 + core_span() && m_low_h >= 4 + core_span() && ahb_hrdata[0] !== 1'b1)
+                || (core_low_h >= core_entered() + 1 && m_low_h >= core_entered() + 1 && ahb_hrdata[0] !== 1'b1)
                 || (core_high_h >= core_settled() && m_high_h >= core_settled() && ahb_hrdata[0] !== 1'b0))
               fail($sformatf("FSTAT reads 0x%08h", ahb_hrdata));
           default: ;
@@ -879,7 +944,7 @@ module sme_tb;
           m_expect = ERROR_NOW;
         else if (ahb_haddr[11:2] == FSTAT[11:2])
           m_expect = FABRIC;
-        else if (core_low_h >= 3 + core_span())
+        else if (core_low_h >= core_entered())
           m_expect = ERROR_NOW;
         else if (core_high_h >= core_settled())
           m_expect = CORE;
@@ -900,6 +965,14 @@ module sme_tb;
     if (percent > 46 && percent < 54)
       percent -= 10;
     #(period_ns * real'(percent) / 100.0);
+  endtask
+
+  // rst_n falls now, or 30 ps later where now is a rising edge of clk, whose
+  // order against the fall the simulator leaves open.
+  task automatic fall_rst_n();
+    if ($realtime > next_rise - 0.02 && $realtime < next_rise + 0.02)
+      #0.03;
+    rst_n = 0;
   endtask
 
   task automatic fabric_cycles(int count);
@@ -1271,6 +1344,65 @@ module sme_tb;
     check_counters("writeback stalls");
   endtask
 
+  // TEST: DISPATCH ON disp_idle
+  // The dispatcher keeps no scoreboard here and offers each instruction as
+  // soon as disp_idle is high. Each second instruction reads the last
+  // register that the one before it writes back, as source rows or as its
+  // weights, so a disp_idle that is high too early hands it old data.
+  task automatic test_dispatch_idle();
+    int unsigned gap;
+    int unsigned shortest = 32'hFFFF_FFFF;
+    int          rows;
+    int          dst;
+    int          written;
+    int          pairs = 0;
+    bit [63:0]   producer;
+    bit [63:0]   consumer;
+
+    define_all_rows();
+    clear_counters();
+    idle_gate = 1;
+    for (int k = 0; k < 96; k++) begin
+      grants_at_once();
+      if (k % 4 == 1) begin
+        p_grant = 70;
+        p_bank_busy = 10;
+      end
+      if (k % 4 == 2)
+        p_wr_ready = 40;
+      if (k % 4 == 3)
+        p_wr_long = 20;
+      rows = $urandom_range(8, 1);
+      dst = 64 + $urandom_range(59, 0);
+      written = dst + (rows - 1) / 2;
+      producer = make_instr(rows, $urandom_range(56, 0), $urandom_range(31, 0), 8, $urandom_range(63, 0),
+                            $urandom_range(255, 0), dst, chance(30), 1, 1'($urandom), 1'($urandom));
+      do begin
+        if (k % 2)
+          consumer = make_instr($urandom_range(4, 1), written, $urandom_range(8, 0), $urandom_range(4, 0),
+                                $urandom_range(63, 0), $urandom_range(255, 0),
+                                64 + (written - 64 + 4 + $urandom_range(3, 0)) % 56, chance(30), 1,
+                                1'($urandom), 1'($urandom));
+        else
+          consumer = make_instr($urandom_range(8, 1), $urandom_range(56, 0), $urandom_range(31, 0), 8, written,
+                                $urandom_range(255, 0), 64 + (written - 64 + 4 + $urandom_range(3, 0)) % 56,
+                                chance(30), 1, 1'($urandom), 1'($urandom));
+      end while (self_overlap(consumer));
+      send(producer);
+      send(consumer);
+      drain();
+      gap = take_cycle[take_cycle.size() - 1] - take_cycle[take_cycle.size() - 2];
+      if (gap < shortest)
+        shortest = gap;
+      pairs++;
+    end
+    idle_gate = 0;
+    grants_at_once();
+    check_counters("dispatch on disp_idle");
+    $display("dispatch on disp_idle: %0d dependent pairs, %0d cycles at least from a take to the dependent take",
+             pairs, shortest);
+  endtask
+
   // TEST: CORE RESET ALONE
   task automatic core_reset_pulse(int style, int length);
     int waited = 0;
@@ -1466,7 +1598,7 @@ module sme_tb;
       abandoned = ahb_push(XFER, SCRATCH, 0, 0);
       behind = ahb_push(XFER, ID, 0, 0);
       #(1.15 + 0.25 * (step / 2));
-      rst_n = 0;
+      fall_rst_n();
       #(0.3 * period_ns);
       rst_n = 1;
 
@@ -1538,6 +1670,48 @@ module sme_tb;
              period_ns, outcome[0], outcome[1], outcome[2]);
   endtask
 
+  // CORE RESET AT THE SLAVE'S CAPTURE
+  // Reads of ID and CTRL, whose values a core reset leaves alone, with rst_n
+  // falling in 100 ps steps from before the address phase to after the read
+  // ends. Each read ends OKAY with its register's value, or with ERROR, and
+  // the sweep must see both outcomes.
+  task automatic capture_sweep();
+    bit [31:0] id_value = {ID_BASE, 4'h0, 4'(channels)};
+    bit [31:0] expected;
+    bit [11:0] addr;
+    int        id;
+    int        outcome [2] = '{0, 0};
+    ahb_res_t  result;
+
+    for (int step = 0; step < 240; step++) begin
+      while (core_high_h < core_settled() + 2)
+        @(negedge hclk);
+      fabric_cycles(2);
+      addr = step % 3 == 2 ? CTRL : ID;
+      expected = step % 3 == 2 ? 32'h1 : id_value;
+      @(negedge hclk);
+      #0.1;
+      id = ahb_push(XFER, addr, 0, 0);
+      #(0.1 * step);
+      fall_rst_n();
+      #(period_ns * (0.4 + real'(step % 4)));
+      rst_n = 1;
+      ahb_wait(id, result);
+      if (result.error) begin
+        outcome[0]++;
+      end else begin
+        outcome[1]++;
+        if (result.rdata !== expected)
+          fail($sformatf("read of 0x%03h with rst_n falling %0.1f ns after its request ends OKAY with 0x%08h",
+                         addr, 0.1 * step, result.rdata));
+      end
+    end
+    $display("clk %0.4f ns, core reset at the capture of a read: %0d ERROR, %0d OKAY with the right value",
+             period_ns, outcome[0], outcome[1]);
+    if (outcome[0] == 0 || outcome[1] == 0)
+      fail("the core reset sweep over a read saw only one outcome");
+  endtask
+
   // TEST: REGISTER HANDSHAKE ACROSS ONE-DOMAIN RESETS
   task automatic test_handshake();
     real       stated_period = period_ns;
@@ -1586,6 +1760,7 @@ module sme_tb;
       core_cycles(4);
       late_acknowledges();
       core_reset_sweep();
+      capture_sweep();
     end
     period_ns = stated_period;
   endtask
@@ -1891,7 +2066,10 @@ module sme_tb;
     case (test_name)
       "workload":     test_workload(272);
       "random":       test_random(700);
-      "chains":       test_chains();
+      "chains": begin
+        test_chains();
+        test_dispatch_idle();
+      end
       "wrstall":      test_wrstall();
       "core_reset":   test_core_reset();
       "fabric_reset": test_fabric_reset();
