@@ -136,7 +136,7 @@ bench-cases: $(SIM_CELLS)/asap7_R.v
 # Every own check on the final database, after the sign-off command.
 checks:
 	status=0; \
-	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift; do \
+	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift bench-cases; do \
 	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) \
 	    CLOCK_SPEF=$(BUILD)/$(FINAL_STAGE)/sme.spef || status=1; \
 	done; \
