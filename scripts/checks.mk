@@ -28,7 +28,7 @@ CLOCK_SPEF ?=
 FINAL_DEF = $(BUILD)/$(FINAL_STAGE)/sme.def
 FINAL_NETLIST = $(CHECKS)/netlists/$(FINAL_STAGE).v
 
-.PHONY: check-floorplan check-placed reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift bench-cases checks
+.PHONY: check-floorplan check-placed reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift checks
 
 # NETLISTS OF LAYOUT STAGES
 $(CHECKS)/netlists/%.v: $(BUILD)/%/sme.def
@@ -100,43 +100,10 @@ scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
 	grep -E '^(PASS|FAIL)'$$'\t' $(CHECKS)/scan_shift/$(FINAL_STAGE).log > $(CHECKS)/scan_shift/$(FINAL_STAGE).items || true
 	$(VERDICT) scan_shift $(CHECKS)/scan_shift/$(FINAL_STAGE).items
 
-# BENCH AGAINST BROKEN DESIGNS
-# Each case edits one file of a copy of the RTL so that it breaks a rule of the specification, and names the bench
-# run that must then fail. The same run must pass on the RTL as it stands, or the failure would prove nothing.
-BENCH_CASES := $(sort $(wildcard tests/cases/bench_*.sed))
-BENCH_SOURCES = $(SIM_CELLS)/asap7_R.v $(MACRO_MODELS) model/sme_model.sv tb/sme_tb.sv
-
-bench-cases: $(SIM_CELLS)/asap7_R.v
-	rm -rf $(CHECKS)/bench_cases
-	mkdir -p $(CHECKS)/bench_cases
-	for case in $(BENCH_CASES); do \
-	  name=$$(basename $$case .sed); \
-	  file=$$(sed -n 's/^# file: //p' $$case); \
-	  run=$$(sed -n 's/^# run: //p' $$case); \
-	  copy=$(CHECKS)/bench_cases/$$name; \
-	  mkdir -p $$copy; \
-	  cp -r rtl $$copy/rtl; \
-	  if [ -z "$$file" ] || [ -z "$$run" ] || ! sed -i -f $$case $$copy/rtl/$$file || cmp -s rtl/$$file $$copy/rtl/$$file; then \
-	    printf 'FAIL\tbench_cases.%s\t\tthe case names no file or run, or leaves %s unchanged\n' $$name "$$file"; \
-	    continue; \
-	  fi; \
-	  $(call simulate,sme_tb,$(BENCH_SOURCES) $(addprefix $$copy/,$(RTL_FILES)) $$run) > $$copy/broken.log 2>&1; \
-	  $(call simulate,sme_tb,$(BENCH_SOURCES) $(RTL_FILES) $$run) > $$copy/design.log 2>&1; \
-	  broken=$$(grep -m1 '^BENCH FAIL' $$copy/broken.log); \
-	  if [ -n "$$broken" ] && grep -q '^BENCH PASS' $$copy/design.log && ! grep -q '^BENCH FAIL' $$copy/design.log; then \
-	    printf 'PASS\tbench_cases.%s\t\t%s\n' $$name "$$broken"; \
-	  else \
-	    printf 'FAIL\tbench_cases.%s\t\t%s fails on the broken copy: %s; passes on the design: %s\n' $$name "$$run" \
-	      "$${broken:-no}" "$$(grep -q '^BENCH PASS' $$copy/design.log && echo yes || echo no)"; \
-	  fi; \
-	done > $(CHECKS)/bench_cases/cases.items
-	cat $(CHECKS)/bench_cases/cases.items
-	$(VERDICT) bench_cases $(CHECKS)/bench_cases/cases.items
-
 # Every own check on the final database, after the sign-off command.
 checks:
 	status=0; \
-	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift bench-cases; do \
+	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift; do \
 	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) \
 	    CLOCK_SPEF=$(BUILD)/$(FINAL_STAGE)/sme.spef || status=1; \
 	done; \

@@ -68,10 +68,38 @@ modes = ["shift"]
 reason = "in scan modes test_mode takes the reset synchroniser out of the path, so rst_n reaches the core flops directly and is held inactive while shifting"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["*.u_gate.u_icg"]
+modes = ["func"]
+reason = "the core reset holds every clock gate open so that gated flops see it; it takes rst_n straight from the pin only when test_mode is high, and in this mode, with test_mode held at 0, it comes from the last flop of sme_reset_sync, asserts and releases on clk, and its path into the gate's enable is timed like any clk path"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+modes = ["func"]
+reason = "these flops read disp_ready or disp_idle, whose gate takes rst_n straight from the pin only when test_mode is high; in this mode test_mode is held at 0, the gate comes from the last flop of sme_reset_sync, and the path is an ordinary timed clk path"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "clears the first two flops of sme_reset_sync at once; three more clk flops resolve it, so the core reset and the gate of the handshake outputs assert and release on clk"
+
+# FAULTS
+# Each breaks a rule that a review finding rests on, and the bench run named must catch it.
+[[fault]]
+patch = "tests/cases/fault_idle_take.patch"
+fails = "bench:run/test=chains"
+
+[[fault]]
+patch = "tests/cases/fault_reset_async_gate.patch"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_read_data_reset.patch"
+fails = "bench:run/test=handshake"
 
 # POWER
 [power]
