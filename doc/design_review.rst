@@ -4,8 +4,9 @@ Design review
 The plan of the SME was reviewed against the requirements before any
 design work. Concrete cases were worked through it and its budgets were
 recomputed. Each finding below came with a failing case, and the plan was
-corrected for every one. The
-table keeps the result with the test or run that covers each fix. Bench runs
+corrected for every one. A second review of the plan, after the first
+sign-off, gave R13 to R15. The table keeps the result with the test or run
+that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
 
@@ -105,14 +106,14 @@ that part of the fix is still without a test.
        ``rf_rd_req`` or ``rf_wr_valid`` complete a handshake that is then
        lost.
      - Low
-     - The three handshake outputs are gated by the asynchronously
-       asserted reset.
-     - Bench ``test=core_reset``: the port monitor fails any of the three
-       outputs high while the core is in reset; ``make reset4state``
-       checks them low at the fall of ``rst_n``; sign-off check
-       ``crossings`` on the reset synchronizer that drives the gate.
-     - Passes: the port gate now has a synchronizer of its own, and
-       ``crossings`` passes in run 07
+     - The handshake outputs are gated low from the cycle in which the
+       core reset asserts. The gate first asserted asynchronously; since
+       R14 it is a flop loaded at the same edge as the core reset.
+     - Bench ``test=core_reset``: the port monitor fails any of the
+       outputs high at an edge where the core is in reset;
+       ``make reset4state`` checks them low two edges after the fall of
+       ``rst_n``; sign-off check ``crossings`` on the reset synchronizer.
+     - Passes
    * - R10
      - Both staging and all four accumulator macros in one east column
        need 228 um of a 167 um die, and a 2 x 2 block closes pins into a
@@ -143,3 +144,56 @@ that part of the fix is still without a test.
        (utilization of the placed floorplan).
      - Passes: 10,326 flops, 53.7% at the floorplan and 55% placed
        (run 07)
+   * - R13
+     - In the cycle after an instruction is taken it sits only in the skid
+       flops, so a ``disp_idle`` flop loaded from the units' idle bits still
+       reads high. A dispatcher that trusts it issues an instruction that
+       reads a register the first one has yet to write, and that
+       instruction silently uses old data.
+     - High
+     - The take itself clears the ``disp_idle`` flop. The specification
+       had this before the review, so the RTL did not change.
+     - The bench port monitor in every run fails ``disp_idle`` high in the
+       cycle after a take. Bench ``test=chains``, second part: 96 pairs offered
+       on ``disp_idle`` alone, each second instruction reading the last
+       register the first writes back, with no write outstanding allowed
+       at its take and its results checked against the model.
+       Sign-off check ``faults``: a copy without the take term fails that
+       run.
+     - Passes: at least 30 cycles from a take to the dependent take
+   * - R14
+     - The asynchronously asserted gate drops ``rf_wr_valid``,
+       ``rf_rd_req`` or ``disp_ready`` whenever ``rst_n`` falls. With the
+       core reset alone in mid-traffic and the fall just before an edge,
+       the running GRF or dispatcher samples the change inside its setup
+       window and can go metastable. The path from ``rst_n`` to the
+       outputs leaves 64 ps and had to be excepted from timing.
+     - High
+     - Three more flops in ``sme_reset_sync``: one resolves the
+       asynchronous clear, and two last stages loaded at the same edge
+       give the core reset and the output gate. The core enters reset on
+       a clock edge, two edges later, and no port path starts at
+       ``rst_n``.
+     - Bench monitor in every run: each of ``disp_ready``, ``disp_idle``,
+       ``rf_rd_req`` and ``rf_wr_valid`` changes only at a rising edge of
+       ``clk`` outside ``test_mode``. Bench ``test=core_reset`` drops
+       ``rst_n`` 30 ps before an edge that would complete a handshake.
+       Sign-off check ``faults``: the asynchronous gate put back fails
+       that run. ``make reset4state``; sign-off checks ``crossings`` and
+       ``slack``.
+     - Passes in the bench; sign-off in run 10
+   * - R15
+     - Only the held address, write data and direction are exempt from
+       reset. A core reset whose first edge comes while the slave is
+       capturing the held read data clears it, and the read ends OKAY with
+       a value that the register never held.
+     - Medium
+     - The read data and echoed tag take no reset and are loaded only when
+       a request is performed. The RTL had this before the review; the
+       specification now states it.
+     - Bench ``test=handshake``: at each of three core clock periods, 240
+       reads of ``ID`` and ``CTRL`` with ``rst_n`` falling in 100 ps steps
+       across the read; each ends OKAY with the register's value or with
+       ERROR, and both outcomes must occur. Sign-off check ``faults``: a
+       copy whose reset clears the read data fails that run.
+     - Passes: 112 to 124 ERROR and 116 to 128 right values of 240
