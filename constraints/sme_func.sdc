@@ -86,9 +86,11 @@ set_input_delay {*}$fabric -max 470 -add_delay $test_controls
 set_input_delay {*}$fabric -min 0 -add_delay $test_controls
 
 # CORE RESET
-# rst_n is asynchronous and clears the first two flops of the reset synchronizer at once. Its paths end at the
-# synchronizer's next flop, which resolves it. One clk period bounds them, and the release is left to the
-# synchronizer rather than checked for hold.
+# rst_n is asynchronous and clears the first two flops of the reset synchronizer at once, and the synchronizer's
+# next flop resolves it. One clk period bounds these paths, and the release is left to the synchronizer rather
+# than checked for hold. Synthesis builds the test_mode bypass of the synchronizer with a consensus term, so the
+# timer also follows rst_n through it to the handshake outputs and the flops that read them, although with
+# test_mode at 0 none of them depends on rst_n. The same bound covers those paths.
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 937.5
 set_false_path -hold -from [get_ports rst_n]
 

@@ -4,21 +4,21 @@ sme,bench_chain_interval_r4_unaligned,4
 sme,bench_chain_interval_r5_aligned,5
 sme,bench_chain_interval_r5_unaligned,5
 sme,bench_channels,4
-sme,bench_cycles,2493
+sme,bench_cycles,2498
 sme,bench_issue_interval_cycles,8
 sme,bench_macs_per_cycle,32
 sme,bench_stall_credit_cycles,0
 sme,bench_writeback_interval_cycles,8
-sme,cell_area_um2,6654.09
+sme,cell_area_um2,6664.39
 sme,core_area_um2,18501.3
 sme,die_area_um2,19106.1
-sme,excepted_endpoints,1404
+sme,excepted_endpoints,1400
 sme,exceptions,13
-sme,hold_slack_ns,0.009807
+sme,hold_slack_ns,0.012202
 sme,max_delays_ns,3.4375
 sme,period_ns,0.9375
-sme,power_mw,63.926
-sme,setup_slack_ns,0.018043
-sme,synth_cells,28455
+sme,power_mw,63.9361
+sme,setup_slack_ns,0.048792
+sme,synth_cells,28552
 sme,timed_endpoints,43478
-sme,wire_length_um,225457
+sme,wire_length_um,226220
