@@ -90,7 +90,7 @@ that part of the fix is still without a test.
        ``test=shift`` check every port-visible state right after reset;
        sign-off gatesim from three random starts and all ones;
        ``make reset4state``.
-     - Passes (gatesim 22 of 22 in run 07)
+     - Passes (gatesim 24 of 24 in run 10)
    * - R8
      - A fabric reset tears a write in flight, and after a short core
        reset a stale acknowledge answers the next read.
@@ -132,8 +132,8 @@ that part of the fix is still without a test.
        estimated on M5, one gate level per flop, aims of 300 ps and 60 ps.
      - ``make clock-tree`` after the tree stage and after routing
        (insertion delay and skew at SS).
-     - Passes: 205.6 ps and 39.3 ps after routing (run 07); sign-off
-       gives 200.3 ps mean insertion and 38.1 ps skew
+     - Passes: 199.2 ps and 31.5 ps after routing (run 10); sign-off
+       gives 198.6 ps mean insertion and 30.7 ps skew
    * - R12
      - The flop table added to 7,512 instead of 5,500 and left out some
        950 more, so the outline started at 59.5% and not 54%.
@@ -142,8 +142,7 @@ that part of the fix is still without a test.
        the first synthesized area.
      - Synthesis summary (flops, cell area) and ``make check-floorplan``
        (utilization of the placed floorplan).
-     - Passes: 10,326 flops, 53.7% at the floorplan and 55% placed
-       (run 07)
+     - Passes: 10,327 flops and 55.2% placed (run 10)
    * - R13
      - In the cycle after an instruction is taken it sits only in the skid
        flops, so a ``disp_idle`` flop loaded from the units' idle bits still
@@ -154,9 +153,9 @@ that part of the fix is still without a test.
      - The take itself clears the ``disp_idle`` flop. The specification
        had this before the review, so the RTL did not change.
      - The bench port monitor in every run fails ``disp_idle`` high in the
-       cycle after a take. Bench ``test=chains``, second part: 96 pairs offered
-       on ``disp_idle`` alone, each second instruction reading the last
-       register the first writes back, with no write outstanding allowed
+       cycle after a take. Bench ``test=chains``, second part: 96 pairs
+       offered on ``disp_idle`` alone, each second instruction reading
+       the last register the first writes back, with no write outstanding allowed
        at its take and its results checked against the model.
        Sign-off check ``faults``: a copy without the take term fails that
        run.
@@ -172,8 +171,8 @@ that part of the fix is still without a test.
      - Three more flops in ``sme_reset_sync``: one resolves the
        asynchronous clear, and two last stages loaded at the same edge
        give the core reset and the output gate. The core enters reset on
-       a clock edge, two edges later, and no port path starts at
-       ``rst_n``.
+       a clock edge, two edges later, and with ``test_mode`` at 0 no
+       output depends on ``rst_n`` between edges.
      - Bench monitor in every run: each of ``disp_ready``, ``disp_idle``,
        ``rf_rd_req`` and ``rf_wr_valid`` changes only at a rising edge of
        ``clk`` outside ``test_mode``. Bench ``test=core_reset`` drops
@@ -181,7 +180,8 @@ that part of the fix is still without a test.
        Sign-off check ``faults``: the asynchronous gate put back fails
        that run. ``make reset4state``; sign-off checks ``crossings`` and
        ``slack``.
-     - Passes in the bench; sign-off in run 10
+     - Passes: run 10, with ``crossings`` 11 of 11 and ``faults`` 3 of
+       3
    * - R15
      - Only the held address, write data and direction are exempt from
        reset. A core reset whose first edge comes while the slave is

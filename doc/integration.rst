@@ -63,8 +63,8 @@ Clocks and port timing
 ----------------------
 
 ``clk`` (937.5 ps) and ``hclk`` (2.5 ns) are asynchronous. Inside the block
-the ``clk`` tree has a mean insertion delay of 211 ps at SS and a skew of
-35 ps; the ``hclk`` tree 78 ps. The register file and the
+the ``clk`` tree has a mean insertion delay of 199 ps at SS and a skew of
+31 ps; the ``hclk`` tree 90 ps (sign-off, run 10). The register file and the
 dispatcher are expected to launch from trees of similar depth.
 
 Port budgets count from the mean clock arrival at the block's registers.
@@ -102,10 +102,10 @@ Power
 -----
 
 At the workload of the testbench (independent R = 8 instructions at full
-rate) the block draws 63.9 mW at TT, of which 47.6 mW is the SRAM
+rate) the block draws 63.9 mW at TT (run 10), of which 47.6 mW is the SRAM
 macros' Liberty power plus the 2.5 mW per register file and 4 mW per
 staging SRAM that the specification sets for IR analysis. The static drop
-inside the block is 1.05% on VDD and 1.03% on VSS, fed from its M9 straps. The chip's own drop
+inside the block is 1.14% on VDD and 1.13% on VSS, fed from its M9 straps. The chip's own drop
 down to those straps adds to this, and the two together must stay within
 the chip's budget.
 

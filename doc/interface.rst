@@ -48,14 +48,15 @@ A core reset (``rst_n`` low) alone:
 
 - drops every instruction in the engine, GRF read data still in flight and
   every writeback row not yet taken by the GRF;
-- forces ``disp_ready``, ``rf_rd_req``, ``rf_wr_valid`` and ``disp_idle``
-  low after the edge before the first one in reset, so that no handshake
-  completes at an edge where the core is in reset. These outputs change
-  only just after a rising edge of ``clk``, in reset as in normal work, so
-  a neighbour that keeps running never sees one change inside its setup
-  window. Handshakes at the two edges before the core is in reset complete
-  as usual: a GRF write then taken is done, and an instruction or GRF read
-  data then taken is dropped with the rest;
+- holds ``disp_ready``, ``rf_rd_req``, ``rf_wr_valid`` and ``disp_idle``
+  low at every edge at which the core is in reset, so that no handshake
+  completes there. They fall just after edge 2 of the assertion and may
+  rise again just after edge 4 of the release. Like every output they
+  change only just after a rising edge of ``clk``, so a neighbour that
+  keeps running never sees one change inside its setup window;
+- completes handshakes at edges 1 and 2 of the assertion as usual. A GRF
+  write then taken is done; an instruction or GRF read data then taken is
+  dropped with the rest;
 - returns ``CTRL`` to its reset value (``count_en`` set) and clears
   ``SCRATCH`` and every counter;
 - leaves the accumulator SRAM contents undefined. Software starts a row with

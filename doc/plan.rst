@@ -278,9 +278,10 @@ Clocks, resets and test
 - The gate of the handshake outputs is a flop of its own because the core
   reset fans out to some 10,000 flops, and gating the ports from that net
   cost 149 ps in synthesis.
-- No ASAP7 scan flop has an asynchronous reset, so every flop but the two
-  in the reset synchronizer takes a synchronous reset, or none where the
-  data is qualified by a valid bit.
+- No ASAP7 scan flop has an asynchronous reset, so every flop but the
+  first two of the reset synchronizer takes a synchronous reset, or none
+  where the data is qualified by a valid bit. The synchronizer's last three
+  flops take none, since they only carry the reset along.
 - Clock gates: each array stage, each pipeline group and each unit's idle
   state is gated through ``sme_clock_gate``, one gate level between the tree
   and any flop. Every gate's enable is forced on while its domain is in
@@ -382,7 +383,7 @@ The main sizes follow from the data path:
   bits take no flop.
 - Planned size: with ``CHANNELS`` at 4, its largest value, the first
   synthesis gave 28,749 cells and 10,433 flops (5,006 um2), and the routed
-  block places 39,148 cells, about 7,800 of them hold buffers. The plan's
+  block of run 10 places 39,339 cells, 8,258 of them hold buffers. The plan's
   48,000 placed cells assumed more logic than the function needs, so the
   planned size is corrected to about 39,000 placed cells rather than padded.
 - Outline: the frozen RTL's synthesized area with scan flops, taps and the
@@ -392,5 +393,7 @@ The main sizes follow from the data path:
 RTL freeze
 ----------
 
-The RTL is frozen at commit 442a787. A later RTL change needs a reason from
-a report, a review or a failing test, named in its commit message.
+The RTL was frozen at commit 442a787. A later RTL change needs a reason from
+a report, a review or a failing test, named in its commit message. One has
+been made since: commit f7f9e7a asserts the core reset on the clock (review
+finding R14).

@@ -7,7 +7,7 @@ SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
 figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
-writes runs/signoff.csv with ``--record``; it holds the figures of run 08.
+writes runs/signoff.csv with ``--record``; it holds the figures of run 10.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,12 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 08.
      - 3, then 4 after repair (free tracks)
      - 0
      - 6,654
+   * - ``10_reset_on_clock``
+     - 649811c
+     - sign-off, PASS
+     - +48.8 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - not recorded
+     - 0
+     - 6,664
