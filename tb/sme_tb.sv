@@ -1579,9 +1579,11 @@ module sme_tb;
 
     // A core reset shorter than a cycle, swept across the start of a read of
     // SCRATCH with a read of ID behind it, for both tag values. The slave may
-    // abandon the read while the core, already out of reset, answers it.
+    // abandon the read while the core, already out of reset, answers it. The
+    // core enters reset two or three of its cycles after rst_n falls, so the
+    // fall starts 5 ns ahead of the read.
     okay = 0;
-    for (int step = 0; step < 48; step++) begin
+    for (int step = 0; step < 100; step++) begin
       value = $urandom | 32'h8000_0000;
       while (core_high_h < core_settled() + 2)
         @(negedge hclk);
@@ -1594,13 +1596,19 @@ module sme_tb;
       // pushed after a falling edge, so the read is driven from the next one
       // and its address phase taken 3.75 ns from that edge
       @(negedge hclk);
-      #0.1;
-      abandoned = ahb_push(XFER, SCRATCH, 0, 0);
-      behind = ahb_push(XFER, ID, 0, 0);
-      #(1.15 + 0.25 * (step / 2));
-      fall_rst_n();
-      #(0.3 * period_ns);
-      rst_n = 1;
+      fork
+        begin
+          #5.1;
+          abandoned = ahb_push(XFER, SCRATCH, 0, 0);
+          behind = ahb_push(XFER, ID, 0, 0);
+        end
+        begin
+          #(0.05 + 0.25 * (step / 2));
+          fall_rst_n();
+          #(0.3 * period_ns);
+          rst_n = 1;
+        end
+      join
 
       ahb_wait(abandoned, result);
       if (!result.error && result.rdata !== value && result.rdata !== 32'h0)
@@ -1612,7 +1620,7 @@ module sme_tb;
           fail($sformatf("ID read behind a short core reset returns 0x%08h (SCRATCH held 0x%08h)", result.rdata, value));
       end
     end
-    $display("clk %0.4f ns, short core reset beside a new read: %0d reads of ID OKAY of 48", period_ns, okay);
+    $display("clk %0.4f ns, short core reset beside a new read: %0d reads of ID OKAY of 100", period_ns, okay);
   endtask
 
   // CORE RESET PULSES OF 1 TO 8 CYCLES DURING A TRANSFER
