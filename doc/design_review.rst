@@ -180,8 +180,8 @@ that part of the fix is still without a test.
        Sign-off check ``faults``: the asynchronous gate put back fails
        that run. ``make reset4state``; sign-off checks ``crossings`` and
        ``slack``.
-     - Passes: run 10, with ``crossings`` 11 of 11 and ``faults`` 3 of
-       3
+     - Passes: runs 10 and 12, with ``crossings`` 11 of 11 and
+       ``faults`` 3 of 3
    * - R15
      - Only the held address, write data and direction are exempt from
        reset. A core reset whose first edge comes while the slave is
@@ -196,4 +196,5 @@ that part of the fix is still without a test.
        across the read; each ends OKAY with the register's value or with
        ERROR, and both outcomes must occur. Sign-off check ``faults``: a
        copy whose reset clears the read data fails that run.
-     - Passes: 112 to 124 ERROR and 116 to 128 right values of 240
+     - Passes: 112 to 127 ERROR and 113 to 128 right values of 240
+       (run 12)

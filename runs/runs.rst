@@ -108,6 +108,24 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 10.
      - +48.8 (sign-off)
      - 0
      - +12.2 (sign-off)
-     - not recorded
+     - 18, then 17 after repair (free tracks)
+     - 0
+     - 6,664
+   * - ``11_rebuild_and_bench`` (run 11)
+     - 1661bae
+     - sign-off, PASS, rebuilt from synthesis
+     - +48.8 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 18, then 17 after repair (free tracks)
+     - 0
+     - 6,664
+   * - ``11_rebuild_and_bench`` (run 12)
+     - 3fbb954
+     - sign-off, PASS, run 11's database
+     - +48.8 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 18, then 17 after repair (free tracks)
      - 0
      - 6,664

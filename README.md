@@ -16,7 +16,10 @@ an AHB-Lite slave on a 400 MHz fabric clock. The block is built flat in ASAP7 at
 The block is signed off: `signoff run signoff/sme.toml` gave SIGNOFF PASS on
 commit 649811c (run 10, `runs/10_reset_on_clock.rst`), and the project's own
 checks (`make checks`) passed on the same database. Figures below are from
-that run unless the row names another.
+that run unless the row names another. Run 11 rebuilt the block from
+synthesis on commit 1661bae, and run 12, on commit 3fbb954 with a better
+bench sweep, passed again with every figure within 2% of run 10's
+(`runs/11_rebuild_and_bench.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
