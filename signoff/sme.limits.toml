@@ -84,3 +84,8 @@ max = 8.0
 
 [[goal]]
 figure = "bench_macs_per_cycle"          # recorded with the channel count
+
+# OUTLINE, FROM RTL FREEZE
+[[goal]]
+figure = "die_area_um2"                  # 112.86 x 169.29 um: 1.5 times as tall as wide, 54% starting utilization
+max = 19110.0
