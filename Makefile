@@ -89,7 +89,8 @@ $(BUILD)/floorplan/sme.odb: $(BUILD)/stamps/floorplan
 	$(call keep_stage,2_floorplan)
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/floorplan/sme.odb $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/scan_stitch.tcl flow/report_timing.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/sme.odb $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/post_global_place.tcl \
+  flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl \
   flow/save_image.tcl tools/tools.mk $(SME_TOOL_REPORT)
 
 $(BUILD)/stamps/place: FORCE $(BUILD)/floorplan/sme.odb

@@ -359,6 +359,61 @@ return the old data. The macros have one Liberty view, used at every
 corner with a 10% derate; their clock-to-output is 218 ps and setup and
 hold 50 ps, so every figure that rests on them is an estimate.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a metal-only fix after tape-out has
+gates to connect. A late fix here is most likely a changed control term in
+a state machine or handshake, a changed select, an inverted polarity, a
+buffered net or one more register. We size one cluster for one such fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - Use
+   * - ``INVx1``
+     - 2
+     - polarity, and the select of the mux
+   * - ``BUFx2``
+     - 1
+     - a repeated or delayed net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - control terms
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1 each
+     - complex control terms
+   * - ``AO22x1``
+     - 1
+     - a 2:1 mux with one inverter (ASAP7 has no mux cell)
+   * - ``SDFHx1``
+     - 1
+     - one more register
+   * - ``TIELOx1``
+     - 1
+     - ties every input of the cluster low
+
+All are RVT. A cluster is 13 cells and about 5.5 um wide. Cluster centres
+lie on a 20 um grid that starts half a pitch inside the core, so that no
+cell of the block is more than about 20 um from a cluster and a fix adds
+little wire. A centre that falls within 5 um of a macro (the 2 um halo plus
+margin) moves just clear of it if that is at most half a pitch away, and
+is dropped otherwise. This gives 36 clusters and 468 cells, about 1% of the
+routed block's cells. The spares never count toward the planned size.
+
+The spares are added after global placement, once the scan chains are
+stitched, so the spare flops stay out of the chains. Outputs are left
+unconnected. The gates, the tie cells and the tie nets are dont_touch, so no
+repair resizes or buffers them. The flops are not, because the clock tree
+builder stops on a dont_touch flop; their clock is tied low, so the tree and
+the repairs never see them. Every spare is named
+``spare_<cluster>_<kind>_<index>`` (the tie cell ``spare_<cluster>_tie``),
+where the cluster is ``r<row>c<column>`` of the grid, so a query such as
+``get_cells spare_*`` or ``spare_r03c01_*`` finds them. The placed-design
+check holds the cluster count, the mix, the ties and the spread.
+
 Sizes
 -----
 

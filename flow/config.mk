@@ -38,8 +38,8 @@ export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 
 # PLACEMENT
-# The scan chains are stitched by location once the cells have their first places.
-export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+# The scan chains are stitched by location once the cells have their first places, and the spare cells join then.
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/post_global_place.tcl
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62

@@ -73,6 +73,10 @@ foreach line [split $text "\n"] {
   if {$mode eq "shift" && [string match "*unconstrained endpoint*" $heading]} {
     continue
   }
+  # The spare flops have their clocks tied low until a fix connects them. The spares item below holds that.
+  if {[string match "*unclocked register*" $heading] && [string match spare_*_flop*/CLK $object]} {
+    continue
+  }
   lappend findings "$heading: $object"
 }
 item [expr {[llength $findings] == 0}] placed.$mode.check_setup [llength $findings] \
@@ -150,4 +154,126 @@ foreach net [$block getNets] {
 item [expr {$count > 0 && [llength $open_pins] == 0 && [llength $unfed] == 0}] placed.supply [llength $open_pins] \
   [expr {[llength $open_pins] + [llength $unfed] ? "unconnected: [join [lrange $open_pins 0 5] {, }]; nets without block pins: $unfed" : \
     "$count supply pins on nets of their kind, every supply net has block pins"}]
+
+# SPARE CELLS
+# Clusters of the planned mix at the planned pitch, inputs on the cluster's tie net and outputs free. Every point
+# of the standard-cell area that lies clear of the macros must have a cluster within one pitch.
+set planned_clusters $::env(SPARE_CLUSTERS)
+set planned_mix $::env(SPARE_MIX)
+set pitch [ord::microns_to_dbu $::env(SPARE_PITCH_UM)]
+set kept_file [file rootname $design].dont_touch
+if {![file exists $kept_file]} {
+  puts stderr "check_placed: no file $kept_file"
+  exit 1
+}
+set kept [dict create]
+set file [open $kept_file]
+foreach name [split [string trim [read $file]] "\n"] {
+  dict set kept $name 1
+}
+close $file
+set clusters [dict create]
+set centres [dict create]
+set other_cells 0
+set problems {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign [split $name _] prefix label
+  if {$prefix ne "spare"} {
+    if {![[$inst getMaster] isBlock] && ![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+      incr other_cells
+    }
+    continue
+  }
+  dict lappend clusters $label $inst
+}
+dict for {label members} $clusters {
+  set kinds [dict create]
+  set tie_net ""
+  foreach inst $members {
+    set kind [lindex [split [$inst getName] _] 2]
+    dict incr kinds $kind
+    if {$kind eq "tie"} {
+      set tie_net [[$inst findITerm L] getNet]
+    }
+  }
+  set mix [lsort -stride 2 -index 0 $kinds]
+  if {$mix ne [lsort -stride 2 -index 0 $planned_mix]} {
+    lappend problems "$label holds {$mix}"
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach inst $members {
+    set kind [lindex [split [$inst getName] _] 2]
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    if {[$inst getPlacementStatus] eq "NONE"} {
+      lappend problems "[$inst getName] is not placed"
+    }
+    if {[dict exists $kept [$inst getName]] != ($kind ne "flop")} {
+      lappend problems "[$inst getName] has dont_touch [dict exists $kept [$inst getName]]"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne $tie_net} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] is not tied"
+      }
+      if {[$iterm isOutputSignal] && $kind ne "tie" && $net ne "NULL"} {
+        lappend problems "[$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+      }
+    }
+  }
+  set spread [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs], [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+  if {$spread > $pitch / 2} {
+    lappend problems "$label spreads over [um $spread] um"
+  }
+  dict set centres $label [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Cover the standard-cell area in 5 um steps, clear of the macros by the clusters' keep-out of 5 um.
+set step [ord::microns_to_dbu 5.0]
+set uncovered 0
+set farthest 0
+if {[dict size $clusters]} {
+  for {set y [expr {[$core yMin] + $step / 2}]} {$y < [$core yMax]} {incr y $step} {
+    for {set x [expr {[$core xMin] + $step / 2}]} {$x < [$core xMax]} {incr x $step} {
+      set clear 1
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {$x > [$box xMin] - $step && $x < [$box xMax] + $step && $y > [$box yMin] - $step && $y < [$box yMax] + $step} {
+          set clear 0
+        }
+      }
+      if {!$clear} {
+        continue
+      }
+      set nearest {}
+      dict for {label centre} $centres {
+        lassign $centre cx cy
+        lappend nearest [expr {max(abs($cx - $x), abs($cy - $y))}]
+      }
+      set distance [tcl::mathfunc::min {*}$nearest]
+      set farthest [expr {max($farthest, $distance)}]
+      if {$distance > $pitch} {
+        incr uncovered
+      }
+    }
+  }
+}
+set count [tcl::mathop::+ 0 {*}[lmap {label members} $clusters { llength $members }]]
+set share [expr {$other_cells ? 100.0 * $count / $other_cells : 0}]
+if {[dict size $clusters] != $planned_clusters} {
+  lappend problems "[dict size $clusters] clusters against $planned_clusters planned"
+}
+if {$uncovered} {
+  lappend problems "$uncovered points of the cell area have no cluster within [um $pitch] um"
+}
+item [expr {[llength $problems] == 0}] placed.spares $count \
+  [expr {[llength $problems] ? [join [lrange $problems 0 5] {; }] : \
+    "$count spare cells in [dict size $clusters] clusters, [format %.2f $share]% of the other [expr {$other_cells}] cells; every point of the cell area within [format %.1f [um $farthest]] um of a cluster"}]
 close $items

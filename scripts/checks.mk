@@ -10,6 +10,7 @@ include tools/equiv.mk
 
 # Flops planned outside the chains, and the first stages of the synchronizers, by instance name.
 UNSCANNED := *u_reset_sync.*
+SPARE_FLOPS := spare_*
 SYNC_FIRST := *_sync.meta*
 
 # STAGES AND FILES JUDGED
@@ -41,15 +42,18 @@ check-floorplan: $(FLOORPLAN_NETLIST)
 	DESIGN=$(FLOORPLAN_DEF) CONFIG=$(FLOORPLAN_CONFIG) ITEMS=$(CHECKS)/floorplan/layout.items \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/layout.log 2>&1
 	python3 scripts/scan_chains.py $< --items $(CHECKS)/floorplan/chains.items \
-	  --unscanned '$(UNSCANNED)' --sync-first '$(SYNC_FIRST)' | tee $(CHECKS)/floorplan/chains.txt
+	  --unscanned '$(UNSCANNED)' --unscanned '$(SPARE_FLOPS)' --sync-first '$(SYNC_FIRST)' | tee $(CHECKS)/floorplan/chains.txt
 	$(VERDICT) floorplan $(CHECKS)/floorplan/layout.items $(CHECKS)/floorplan/chains.items
 
 # PLACED DATABASE
-# Each mode's constraints are read in a session of their own.
+# Each mode's constraints are read in a session of their own. The spare clusters are those of the specification.
+SPARE_PLAN := SPARE_CLUSTERS=36 SPARE_PITCH_UM=20 \
+  SPARE_MIX='tie 1 inv 2 buf 1 nand 2 nor 2 aoi 1 oai 1 aoi22 1 mux 1 flop 1'
+
 check-placed:
 	mkdir -p $(CHECKS)/placed
 	for mode in func shift; do \
-	  DESIGN=$(PLACED_DEF) SDC=$(PLACED_SDC) MODE=$$mode \
+	  DESIGN=$(PLACED_DEF) SDC=$(PLACED_SDC) MODE=$$mode $(SPARE_PLAN) \
 	    ITEMS=$(CHECKS)/placed/$$mode.items FLOW_HOME=$(FLOW_HOME) \
 	    $(OPENROAD_RUN) scripts/check_placed.tcl > $(CHECKS)/placed/$$mode.log 2>&1 || true; \
 	done
