@@ -220,3 +220,4 @@ signoff: $(BUILD)/views/sme.lef
 
 # CHECKS AND CI
 include scripts/ci.mk
+include scripts/whitebox.mk

@@ -133,9 +133,9 @@ Source staging
 Two single-port 64 x 256 SRAMs, bank 0 and bank 1. Instruction tiles
 alternate between the banks, so the gather mostly writes one bank while
 the feeder reads the other. Each bank is a circular buffer of 32 tile
-slots of two words (word address ``2 * slot + w``). At most six tiles are
-live at once (four in the weight queue, two being fed), so a slot is never
-overwritten while in use. Where the gather and the feeder want one bank in
+slots of two words, laid out as the memory map below gives. At most six
+tiles are live at once (four in the weight queue, two being fed), so a slot
+is never overwritten while in use. Where the gather and the feeder want one bank in
 a cycle, the feeder wins and the gather's word waits. Read data appears in
 the cycle after the read.
 
@@ -175,8 +175,8 @@ Accumulator
 ~~~~~~~~~~~
 
 Four 128 x 64 1R1W SRAMs. Two macros hold the low and high 64-bit halves of
-a 128-bit row (four INT32) and form a bank; row bit 0 selects the bank and
-row bits 7:1 the address. The read-add-write pipe has four stages:
+a 128-bit row (four INT32) and form a bank, and the rows alternate between
+the two banks (memory map below). The read-add-write pipe has four stages:
 
 .. list-table::
    :header-rows: 1
@@ -284,14 +284,88 @@ Clocks, resets and test
   flops take none, since they only carry the reset along.
 - Clock gates: each array stage, each pipeline group and each unit's idle
   state is gated through ``sme_clock_gate``, one gate level between the tree
-  and any flop. Every gate's enable is forced on while its domain is in
-  reset, so a gate that powers up closed cannot keep its flops from being
-  reset (review finding R7). The gate's test enable is ``scan_en``.
+  and any flop. The rules for when each gate opens follow below.
 - SRAMs are enabled only on access.
 - Full scan: every flop but the reset synchronizer's is a scan flop, in
   eight chains stitched after placement. Chain 0 holds the ``hclk`` flops,
   chains 1 to 7 the ``clk`` flops, balanced. No chain ends on a
   synchronizer's first stage.
+
+Clock gating
+~~~~~~~~~~~~
+
+The block has 75 clock gates, each an ``sme_clock_gate`` on the kit's ICG
+cell with ``scan_en`` as its test enable. Clock gating is a requirement of
+the block, so when each gate opens is specified here:
+
+- Outside reset and scan shift, a gate passes a rising edge of its clock
+  exactly when its enable is high before that edge. Otherwise its flops see
+  no edge.
+- While the core is in reset every core gate is open, so a gate that powers
+  up closed cannot keep its flops from being reset (review finding R7). The
+  core's read answer and the slave's held fields are the exception: their
+  gates are never held open, because their flops take no reset and must keep
+  their value across one (Registers and handshake).
+- A gate is closed in every cycle in which its unit rests, as the last
+  column of the table gives. A unit of the data path rests when its idle bit
+  is high and nothing enters it at that edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Gates
+     - Enable, the gate opens when
+     - Closed while
+   * - Instruction queue
+     - 2 skid entries, 4 queue entries
+     - an instruction is taken into the skid entry, or moves from the skid
+       buffer into the queue entry
+     - the queue is idle and no instruction is taken
+   * - Gather
+     - capture register, 4 source buffer entries, 4 weight queue control
+       entries, 4 weight vectors, select stage, 3 packer rows, staging
+       write register
+     - source data arrives, the capture register moves into the entry, an
+       instruction takes the entry, its weight data arrives, the extractor
+       takes a row, the select stage holds a row for that packer slot, a
+       staging word is loaded
+     - the weight queue is empty and the instruction queue offers nothing
+   * - Feeder
+     - word register, weight register, row register
+     - staging read data arrives, the head instruction is popped, a row
+       enters the row register
+     - the feeder holds no row and the weight queue is empty
+   * - Array
+     - 8 stages and the resolve stage, 7 weight groups
+     - a row enters the stage, the first row of an instruction enters the
+       group
+     - no row is in the array and the feeder sends none
+   * - Accumulator
+     - A0 to A3, the held write
+     - a row enters the stage, a row is written
+     - the pipe is empty and the array sends no sum
+   * - Writeback
+     - 16 FIFO entries, output register
+     - a row is stored in the entry, a row is loaded into the output register
+     - the output register is empty and no row arrives
+   * - Registers
+     - ``SCRATCH``, read answer
+     - a write of ``SCRATCH`` is performed, any access is performed
+     - the synchronized request is low
+   * - Counters
+     - one per counter, 7
+     - the counter counts or is cleared
+     - the engine is idle (``disp_idle`` and every unit resting) and no
+       access is performed, except ``CNT_STALL_EMPTY``, which counts while
+       the engine is idle unless ``count_en`` is 0
+   * - AHB slave (``hclk``)
+     - held fields
+     - the slave loads a core register access
+     - the slave is idle
+
+``make whitebox`` checks these rules at every edge. Its testbench binds a
+monitor into every gate and runs traffic through every unit.
 
 Unit interfaces
 ---------------
@@ -358,6 +432,26 @@ on the outputs after it. A read and a write of one address at one edge
 return the old data. The macros have one Liberty view, used at every
 corner with a 10% derate; their clock-to-output is 218 ps and setup and
 hold 50 ps, so every figure that rests on them is an estimate.
+
+Memory map
+~~~~~~~~~~
+
+Memory test and debug read the macros directly, so where each tile and row
+lies is fixed:
+
+- Staging. Tiles are counted from 0 in the order in which instructions are
+  taken after a core reset. Tile ``n`` lies in bank ``n mod 2``, slot
+  ``(n / 2) mod 32``, and its word ``w`` at address ``2 * slot + w``. The
+  rows lie in the word as the packer places them, source byte ``d`` of row
+  ``4w + i`` at bits ``[64*i+8*d+7 : 64*i+8*d]``. Row places at and past R
+  hold stale bytes.
+- Accumulator. Row ``k`` lies in bank ``k mod 2`` at address ``k / 2`` (row
+  bits 7:1) of both macros of the bank. The low macro holds channels 0 and
+  1, the high macro channels 2 and 3, the lower channel in bits 31:0. A row
+  not written since the last core reset holds an undefined value.
+
+``make whitebox`` compares the models' contents with this map after its
+traffic.
 
 Spare cells
 -----------

@@ -107,7 +107,7 @@ scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
 # Every own check on the final database, after the sign-off command.
 checks:
 	status=0; \
-	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift; do \
+	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift whitebox; do \
 	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) \
 	    CLOCK_SPEF=$(BUILD)/$(FINAL_STAGE)/sme.spef || status=1; \
 	done; \

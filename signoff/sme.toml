@@ -101,6 +101,44 @@ fails = "bench:run/test=core_reset"
 patch = "tests/cases/fault_read_data_reset.patch"
 fails = "bench:run/test=handshake"
 
+# MUTANT SURVIVORS
+# Mutants that the sign-off draws left standing. The register request raised early shows only at the slowest core
+# clock, which the handshake run now includes. The others cannot be seen at the ports, so the white-box check of the
+# clock gates and the macro layout must fail on each.
+[[fault]]
+patch = "tests/cases/mutant_reg_req_early.patch"
+fails = "bench:run/test=handshake"
+
+[[fault]]
+patch = "tests/cases/mutant_accum_gate_open.patch"
+command = "make whitebox"
+says = "open while its unit is idle"
+
+[[fault]]
+patch = "tests/cases/mutant_row_gate_open.patch"
+command = "make whitebox"
+says = "open while its unit is idle"
+
+[[fault]]
+patch = "tests/cases/mutant_tile_count_bit2.patch"
+command = "make whitebox"
+says = "tile rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_tile_count_bit3.patch"
+command = "make whitebox"
+says = "tile rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_staging_address_bit3.patch"
+command = "make whitebox"
+says = "tile rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_accum_row_bit0.patch"
+command = "make whitebox"
+says = "accumulator rows not at their stated place"
+
 # POWER
 [power]
 workload = "test=workload"

@@ -1548,6 +1548,8 @@ module sme_tb;
     int        abandoned;
     int        behind;
     int        okay = 0;
+    real       lead;
+    real       fall_step;
     ahb_res_t  result;
 
     for (int step = 0; step < 12; step++)
@@ -1581,7 +1583,12 @@ module sme_tb;
     // SCRATCH with a read of ID behind it, for both tag values. The slave may
     // abandon the read while the core, already out of reset, answers it. The
     // core enters reset two or three of its cycles after rst_n falls, so the
-    // fall starts 5 ns ahead of the read.
+    // fall starts two core cycles, and at least 5 ns, ahead of the read. At
+    // the slowest core clock the reads and the core reset take several times
+    // as long, so the falls step by 2.5 ns there, over 122.5 ns, and by
+    // 0.25 ns otherwise.
+    lead = 2.0 * (period_ns > 2.5 ? period_ns : 2.5);
+    fall_step = period_ns > 2.5 ? 2.5 : 0.25;
     okay = 0;
     for (int step = 0; step < 100; step++) begin
       value = $urandom | 32'h8000_0000;
@@ -1598,12 +1605,12 @@ module sme_tb;
       @(negedge hclk);
       fork
         begin
-          #5.1;
+          #(lead + 0.1);
           abandoned = ahb_push(XFER, SCRATCH, 0, 0);
           behind = ahb_push(XFER, ID, 0, 0);
         end
         begin
-          #(0.05 + 0.25 * (step / 2));
+          #(0.05 + fall_step * (step / 2));
           fall_rst_n();
           #(0.3 * period_ns);
           rst_n = 1;
@@ -1723,7 +1730,7 @@ module sme_tb;
   // TEST: REGISTER HANDSHAKE ACROSS ONE-DOMAIN RESETS
   task automatic test_handshake();
     real       stated_period = period_ns;
-    real       core_periods [3] = '{0.0, 1.6, 2.5};
+    real       core_periods [4] = '{0.0, 1.6, 2.5, 7.5};
     bit [31:0] old_value;
     bit [31:0] new_value;
     bit [31:0] value;
@@ -1763,6 +1770,9 @@ module sme_tb;
     // The handshake crosses between asynchronous clocks, so the sweeps repeat
     // with the core clock slowed. Only there can the core's answer to an
     // abandoned access still be on its way when the next request is raised.
+    // At 7.5 ns, a third of the fabric clock's rate and the slowest clock the
+    // interface allows, the acknowledge of one access may still be up when
+    // the slave starts the next.
     foreach (core_periods[i]) begin
       period_ns = core_periods[i] > 0.0 ? core_periods[i] : stated_period;
       core_cycles(4);
