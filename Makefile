@@ -178,8 +178,9 @@ $(BUILD)/eco/sme.odb: $(BUILD)/stamps/eco
 	$(call report_modes,6_final,$(ECO_RESULTS)/6_final.spef,FLOW_VARIANT=eco)
 
 # HAND-OFF VIEWS
-# Each corner's timing model and parasitics come from a session that holds that corner alone.
-VIEWS_INPUTS = $(BUILD)/eco/sme.odb $(SDC_FUNC) flow/views.tcl tools/tools.mk
+# Each mode's constraints are written out as sign-off reads them, and the timing models are written from the
+# functional ones. Each corner's timing model and parasitics come from a session that holds that corner alone.
+VIEWS_INPUTS = $(BUILD)/eco/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/views_sdc.tcl flow/views.tcl tools/tools.mk
 
 $(BUILD)/stamps/views: FORCE $(BUILD)/eco/sme.odb
 	$(call stamp,$(VIEWS_INPUTS),$(ORFS_SETTINGS))
@@ -187,16 +188,19 @@ $(BUILD)/stamps/views: FORCE $(BUILD)/eco/sme.odb
 $(BUILD)/views/sme.lef: $(BUILD)/stamps/views
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(@D)/sme_model.sdc
+	for mode in func shift; do \
+	  $(ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	    SME_MODE=$$mode SME_MODE_SDC=constraints/sme_$$mode.sdc SME_VIEWS=$(@D) > $(@D)/views_$$mode.log; \
+	done
+	grep -v '^set_driving_cell' $(@D)/sme_func.sdc > $(@D)/sme_model.sdc
 	cp $(@D)/sme_model.sdc $(ECO_RESULTS)/6_model.sdc
 	for corner in slow fast; do \
 	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    SME_VIEWS=$(@D) > $(@D)/views_$$corner.log; \
 	done
 	cp $(BUILD)/eco/sme.gds $(BUILD)/eco/sme.v $(@D)
-	cp $(BUILD)/eco/sme.sdc $(@D)/sme.sdc
-	cp $(SDC_FUNC) constraints/sme_shift.sdc $(@D)
-	ls $(@D)/sme_ss.lib $(@D)/sme_ff.lib $(@D)/sme_ss.spef $(@D)/sme_ff.spef $(@D)/sme.lef
+	ls $(@D)/sme_ss.lib $(@D)/sme_ff.lib $(@D)/sme_ss.spef $(@D)/sme_ff.spef $(@D)/sme_func.sdc $(@D)/sme_shift.sdc $(@D)/sme.lef
+	$(MAKE) --no-print-directory check-views
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
@@ -210,14 +214,17 @@ picture: $(BUILD)/eco/sme.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/eco/picture.log
 
 # SIGN-OFF
-# The whole run and the project's own checks both run, whatever the first finds.
+# The whole run, the project's own checks and the check of the written constraints against the run's slack all
+# run, whatever the first finds.
 .PHONY: signoff
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	signoff run signoff/sme.toml --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory check-views-sdc VIEWS_SIGNOFF=$(BUILD)/signoff-full/report.json || status=1; \
 	exit $$status
 
 # CHECKS AND CI
 include scripts/ci.mk
 include scripts/whitebox.mk
+include scripts/views.mk

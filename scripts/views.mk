@@ -1,0 +1,77 @@
+VIEWS := $(BUILD)/views
+VIEWS_CHECKS := $(BUILD)/checks/views
+VIEWS_THREADS := 4
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+
+.PHONY: check-views check-views-bad check-views-sdc check-views-sdc-bad
+
+# AGREEMENT OF THE VIEWS
+# Ports that sign-off lists as unread, or that scan insertion adds and holds, have no arcs in the functional models.
+check-views:
+	mkdir -p $(VIEWS_CHECKS)
+	python3 scripts/check_views.py --lef $(VIEWS)/sme.lef --slow $(VIEWS)/sme_ss.lib --fast $(VIEWS)/sme_ff.lib \
+	  --netlist $(VIEWS)/sme.v --sdc $(VIEWS)/sme_func.sdc --insertion-slow $(VIEWS)/sme_ss_clocks.tsv \
+	  --insertion-fast $(VIEWS)/sme_ff_clocks.tsv --config signoff/sme.toml --items $(VIEWS_CHECKS)/agree.items \
+	  | tee $(VIEWS_CHECKS)/agree.txt || true
+	$(VERDICT) views $(VIEWS_CHECKS)/agree.items
+
+# One abstract, two models and a netlist of a small block that disagree in ports, corners and a budget.
+check-views-bad:
+	mkdir -p $(VIEWS_CHECKS)/bad
+	python3 scripts/check_views.py --lef tests/cases/views_bad.lef --slow tests/cases/views_bad_ss.lib \
+	  --fast tests/cases/views_bad_ff.lib --netlist tests/cases/views_bad.v --sdc tests/cases/views_bad.sdc \
+	  --insertion-slow tests/cases/views_bad_clocks.tsv --insertion-fast tests/cases/views_bad_clocks.tsv \
+	  --items $(VIEWS_CHECKS)/bad/agree.items > $(VIEWS_CHECKS)/bad/agree.txt || true
+	if $(VERDICT) views_bad $(VIEWS_CHECKS)/bad/agree.items; then \
+	  echo "check-views passed the bad views of tests/cases"; exit 1; \
+	fi
+	echo "check-views failed on the bad views, as it must"
+
+# STANDALONE CONSTRAINTS
+# Each written SDC is read in a fresh timer on the final netlist and the corner's parasitics, and its slack is held
+# to sign-off's of the same mode and corner. The kit has one set of extraction rules, so the typical corner takes
+# the slow corner's parasitics, as in sign-off.
+VIEWS_SIGNOFF ?= $(BUILD)/signoff-full/report.json
+VIEWS_SDC_DIR ?= $(VIEWS)
+VIEWS_TIMING ?= $(VIEWS_CHECKS)/timing
+VIEWS_MODES ?= func shift
+VIEWS_CORNERS ?= SS TT FF
+
+# The kit's clock gates pass no edge in the timer while their enable or test enable is held at 1, which leaves
+# the gated registers of shift mode untimed. Sign-off drops that arc condition, and so does this copy.
+$(VIEWS_CHECKS)/lib/%.lib: $(NLDM)/%.lib
+	mkdir -p $(@D)
+	sed '/^ *when : "(ENA) + (!ENA \* SE)";$$/d' $< > $@
+
+views_libraries = $(foreach vt,RVT LVT SLVT,$(NLDM)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(NLDM)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz $(NLDM)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(VIEWS_CHECKS)/lib/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib $(NLDM)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz) \
+  $(NLDM)/fakeram7_64x256.lib $(NLDM)/fakeregfile_128x64.lib
+
+check-views-sdc: $(foreach corner,$(VIEWS_CORNERS),$(filter $(VIEWS_CHECKS)/lib/%,$(call views_libraries,$(corner))))
+	mkdir -p $(VIEWS_TIMING)
+	for mode in $(VIEWS_MODES); do \
+	  for corner in $(VIEWS_CORNERS); do \
+	    case $$corner in FF) parasitics=ff ;; *) parasitics=ss ;; esac; \
+	    LIBS="$(call views_libraries,$${corner})" NETLIST=$(VIEWS)/sme.v SPEF=$(VIEWS)/sme_$$parasitics.spef \
+	      SDC=$(VIEWS_SDC_DIR)/sme_$$mode.sdc REPORT=$(VIEWS_TIMING)/$${mode}_$$corner.tsv \
+	      sta -no_splash -threads $(VIEWS_THREADS) -exit scripts/views_timing.tcl > $(VIEWS_TIMING)/$${mode}_$$corner.log 2>&1 \
+	      || echo "timing of $$mode at $$corner stopped: $(VIEWS_TIMING)/$${mode}_$$corner.log"; \
+	  done; \
+	done
+	python3 scripts/views_slack.py --signoff $(VIEWS_SIGNOFF) \
+	  --sdc $(foreach mode,$(VIEWS_MODES),$(mode)=$(VIEWS_SDC_DIR)/sme_$(mode).sdc) \
+	  --slacks $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)/$(corner)=$(VIEWS_TIMING)/$(mode)_$(corner).tsv)) \
+	  --items $(VIEWS_TIMING)/slack.items || true
+	$(VERDICT) views_sdc $(VIEWS_TIMING)/slack.items
+
+# The written functional file, edited back to what the mode files once held: the helper sourced from its install
+# path and scan_en held under sign-off alone.
+check-views-sdc-bad:
+	mkdir -p $(VIEWS_CHECKS)/bad
+	sed -f tests/cases/views_sdc_branch.sed $(VIEWS)/sme_func.sdc > $(VIEWS_CHECKS)/bad/sme_func.sdc
+	if $(MAKE) --no-print-directory check-views-sdc VIEWS_SDC_DIR=$(VIEWS_CHECKS)/bad VIEWS_TIMING=$(VIEWS_CHECKS)/bad \
+	    VIEWS_MODES=func VIEWS_CORNERS=SS; then \
+	  echo "check-views-sdc passed the bad constraints of tests/cases"; exit 1; \
+	fi
+	echo "check-views-sdc failed on the bad constraints, as it must"

@@ -1,0 +1,6 @@
+module sme (clk, din, dout, dbus);
+  input clk;
+  input din;
+  output dout;
+  input [1:0] dbus;
+endmodule
