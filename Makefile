@@ -228,3 +228,4 @@ signoff: $(BUILD)/views/sme.lef
 include scripts/ci.mk
 include scripts/whitebox.mk
 include scripts/views.mk
+include scripts/hold.mk
