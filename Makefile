@@ -214,14 +214,15 @@ picture: $(BUILD)/eco/sme.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/eco/picture.log
 
 # SIGN-OFF
-# The whole run, the project's own checks and the check of the written constraints against the run's slack all
-# run, whatever the first finds.
+# The whole run, the project's own checks, the check of the written constraints against the run's slack and the
+# hold-buffer report all run, whatever the first finds.
 .PHONY: signoff
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	signoff run signoff/sme.toml --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory check-views-sdc VIEWS_SIGNOFF=$(BUILD)/signoff-full/report.json || status=1; \
+	$(MAKE) --no-print-directory hold-buffers HOLD_ACTIVITY=$(BUILD)/signoff-full/activity/activity.tcl || status=1; \
 	exit $$status
 
 # CHECKS AND CI

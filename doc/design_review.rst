@@ -5,8 +5,10 @@ The plan of the SME was reviewed against the requirements before any
 design work. Concrete cases were worked through it and its budgets were
 recomputed. Each finding below came with a failing case, and the plan was
 corrected for every one. A second review of the plan, after the first
-sign-off, gave R13 to R15. The table keeps the result with the test or run
-that covers each fix. Bench runs
+sign-off, gave R13 to R15. A reading of the signed-off block's documents,
+constraints, flow scripts, run records and layout picture ahead of release
+1.0 gave R16 to R21. The table keeps the result with the test or run that
+covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
 
@@ -84,12 +86,15 @@ that part of the fix is still without a test.
      - A clock gate that powers up closed keeps its flops from seeing the
        synchronous reset, so a credit counter keeps a random value.
      - Medium
-     - Every gate's enable is forced on while its domain is in reset.
+     - Every gate's enable is forced on while its domain is in reset,
+       except the two gates whose flops take no reset (R15).
      - Assertion ``open_in_reset`` in ``sme_clock_gate`` (seen to fail
        with the forced-on term removed); bench ``test=powerup`` and
        ``test=shift`` check every port-visible state right after reset;
        sign-off gatesim from three random starts and all ones;
-       ``make reset4state``.
+       ``make reset4state``; ``make whitebox`` holds each of the 75 gates
+       open in reset and closed while its unit rests, and fails on each
+       forced-on term kept after reset (R20).
      - Passes (gatesim 24 of 24 in run 10)
    * - R8
      - A fabric reset tears a write in flight, and after a short core
@@ -198,3 +203,84 @@ that part of the fix is still without a test.
        copy whose reset clears the read data fails that run.
      - Passes: 112 to 127 ERROR and 113 to 128 right values of 240
        (run 12)
+   * - R16
+     - 8,258 of the 39,339 placed cells of run 10 are hold buffers, 5,340
+       of them on scan links alone. They take utilization from 55.2%
+       placed to 59.3% routed, and a buffer on a scan link switches with
+       its flop's output in functional mode, in each of the 32 instances.
+     - High
+     - None for release 1.0: the design stays as it is. The cause is
+       recorded, class by class, so that the next release can plan the
+       recovery.
+     - ``make hold-buffers`` classes every hold buffer by the end it
+       serves, with the hold requirement, the skew, the delay of one buffer
+       and the power of each class; run record
+       ``runs/14_hold_buffers.rst``.
+     - Open: recorded, not recovered
+   * - R17
+     - The block has no spare cells, so a metal-only fix after tape-out
+       has nothing to connect.
+     - Medium
+     - 36 clusters of 13 cells (inverters, a buffer, NAND2, NOR2, AOI21,
+       OAI21, AOI22, an AO22 as mux, a scan flop and a tie cell) on a
+       20 um grid, added after global placement, inputs tied, outputs
+       free, gates kept from repair.
+     - ``make check-placed``: item ``placed.spares`` holds the count, the
+       mix, the ties, the free outputs, dont_touch and the spread (fails on
+       ``tests/cases/spares_scattered.sed``); sign-off checks
+       ``placement``, ``structure``, ``equiv`` and ``lvs``.
+     - Passes: 468 spares in 36 clusters, every point within 18.3 um of
+       one (run 13)
+   * - R18
+     - Both mode files source the sign-off command's helper from its
+       install path, and the functional file branches on an environment
+       variable, so chip integration can read neither as delivered.
+     - Medium
+     - The views stage writes each mode's constraints with the timer on
+       the final database, as sign-off reads them: port delays from a
+       register on the built tree, ``scan_en`` and ``test_mode`` at 0 in
+       ``func``, no ``source`` and no branch.
+     - The views stage stops on a ``source``, a branch, an environment
+       reference or a free scan control; ``make check-views-sdc`` reads
+       each file into a fresh OpenSTA session and holds its slack to
+       sign-off's within 2% of the period (fails on
+       ``tests/cases/views_sdc_branch.sed``).
+     - Passes: 35 of 35 within 2%, the largest gap 12.4 ps (run 13)
+   * - R19
+     - Nothing shows that the LEF, the two timing models and the netlist
+       describe the same block, and a model written with both corners
+       loaded takes the slow clock-to-output.
+     - Medium
+     - An own check after the views: same ports, directions and widths;
+       every FF delay below its SS twin; each port's setup, hold and
+       clock-to-output within its budget once the insertion delay is
+       counted.
+     - ``make check-views``, run by ``make views`` (fails on the bad block
+       ``tests/cases/views_bad*``).
+     - Passes: 55 of 55 (run 13)
+   * - R20
+     - Six mutant survivors are invisible at the ports (two clock gates'
+       forced-on terms, staging tile and slot bits, an accumulator row
+       bit), and ``reg_req`` raised early shows only with a slow core
+       clock.
+     - Low
+     - The specification states when each clock gate must be closed and
+       where every tile and accumulator row lies in its macro. The design
+       and the mutant draw are unchanged.
+     - ``make whitebox`` binds a monitor into every gate and compares the
+       macro models with the map; bench ``test=handshake`` runs the
+       register sweeps at a 7.5 ns core clock. Sign-off check ``faults``
+       plants each survivor of the draws of the default seed and seeds 2
+       and 3 and sees its test fail.
+     - Passes: faults 10 of 10 (run 13). Sign-off's ``mutants`` check
+       still counts the six as survivors, because it runs the main
+       testbench only, which cannot reach inside the block.
+   * - R21
+     - Below a third of the fabric clock's rate the register handshake
+       does not answer slowly: it hangs the AHB slave after a one-cycle
+       fabric reset, and only the interface said so.
+     - Low
+     - The integration notes state the ratio as a requirement on the
+       chip's clock control, with that consequence.
+     - Integration notes, Clock ratio; bench ``test=handshake`` at 7.5 ns.
+     - Passes

@@ -75,8 +75,8 @@ leaves the gated registers of ``shift`` untimed. The check reads the
 sequential libraries with that arc condition removed, as sign-off does, and
 a chip-level session in shift mode needs the same.
 
-On the database of commit ac9c534, against ``signoff run --only slack`` on
-the same database:
+On the database of run 13 (commit 7d05ef3), against that run's whole
+sign-off:
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +174,7 @@ where it captures, as the timer does. Tables are read at zero transition
 and at the port's load. The input setup margins are therefore larger than
 the slack of the same ports in sign-off's timing by the delay of the input
 driver that sign-off adds, 12 to 19 ps at SS on the three tightest inputs.
-The worst margins per interface on the database of commit ac9c534:
+The worst margins per interface on the database of run 13:
 
 .. list-table::
    :header-rows: 1
@@ -240,8 +240,8 @@ Clocks and port timing
 ----------------------
 
 ``clk`` (937.5 ps) and ``hclk`` (2.5 ns) are asynchronous. Inside the block
-the ``clk`` tree has a mean insertion delay of 199 ps at SS and a skew of
-31 ps; the ``hclk`` tree 90 ps (sign-off, run 10). The register file and the
+the ``clk`` tree has a mean insertion delay of 201 ps at SS and a skew of
+37 ps; the ``hclk`` tree 89 ps (sign-off, run 13). The register file and the
 dispatcher are expected to launch from trees of similar depth.
 
 Port budgets count from the mean clock arrival at the block's registers.
@@ -295,12 +295,53 @@ Power
 -----
 
 At the workload of the testbench (independent R = 8 instructions at full
-rate) the block draws 63.9 mW at TT (run 10), of which 47.6 mW is the SRAM
+rate) the block draws 63.8 mW at TT (run 13), of which 47.6 mW is the SRAM
 macros' Liberty power plus the 2.5 mW per register file and 4 mW per
-staging SRAM that the specification sets for IR analysis. The static drop
-inside the block is 1.14% on VDD and 1.13% on VSS, fed from its M9 straps. The chip's own drop
-down to those straps adds to this, and the two together must stay within
-the chip's budget.
+staging SRAM that the specification sets for IR analysis. These SRAM
+figures are estimates. The static drop inside the block is 1.41% on VDD and
+1.27% on VSS, fed from its M9 straps. The chip's own drop down to those
+straps adds to this, and the two together must stay within the chip's
+budget.
+
+Hold buffers
+~~~~~~~~~~~~
+
+7,634 of the block's 39,098 placed cells are hold buffers (597 um2, 3.2% of
+the core), and they draw 1.08 mW of each instance's power in the workload,
+34.5 mW over the 32 instances. By the end they serve (``make
+hold-buffers``, run 13):
+
+.. list-table::
+   :header-rows: 1
+
+   * - End
+     - Buffers
+     - Power per instance (uW)
+   * - Scan link, scan inputs only
+     - 5,178
+     - 268
+   * - Scan link, also driving logic
+     - 140
+     - 28
+   * - Functional ``clk`` path
+     - 427
+     - 66
+   * - SRAM input (estimate)
+     - 896
+     - 329
+   * - Port
+     - 993
+     - 388
+
+The scan-link buffers switch with their flops' outputs in functional mode,
+9.5 mW over the 32 instances. They come from the 5% derate on the clock
+paths that two neighbours in a chain do not share, since the chains are
+stitched before the tree is built. The port buffers are there because the
+port budgets allow a minimum input delay of 0 ps from the mean clock
+arrival. A minimum delay from the register file's and the dispatcher's
+clock-to-output, agreed between the blocks, would remove most of them. The
+run record (Hold buffers by the end they serve) gives the figures behind
+each class, and the recovery is planned for the next release.
 
 Test
 ----

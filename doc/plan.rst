@@ -532,7 +532,8 @@ The main sizes follow from the data path:
   bits take no flop.
 - Planned size: with ``CHANNELS`` at 4, its largest value, the first
   synthesis gave 28,749 cells and 10,433 flops (5,006 um2), and the routed
-  block of run 10 places 39,339 cells, 8,258 of them hold buffers. The plan's
+  block of run 13 places 38,630 cells besides its 468 spares, 7,634 of them
+  hold buffers. The plan's
   48,000 placed cells assumed more logic than the function needs, so the
   planned size is corrected to about 39,000 placed cells rather than padded.
 - Outline: the frozen RTL's synthesized area with scan flops, taps and the

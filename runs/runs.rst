@@ -7,7 +7,7 @@ SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
 figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
-writes runs/signoff.csv with ``--record``; it holds the figures of run 10.
+writes runs/signoff.csv with ``--record``; it holds the figures of run 13.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +129,21 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 10.
      - 18, then 17 after repair (free tracks)
      - 0
      - 6,664
+   * - ``13_spares_and_views``
+     - 7d05ef3
+     - sign-off, PASS, with spare cells
+     - +28.9 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 10, then 1 after repair (free tracks)
+     - 0
+     - 6,659
+   * - ``14_hold_buffers``
+     - 71bf7e0
+     - hold buffers of run 13's database classed
+     - n/a
+     - n/a
+     - 7,634 hold buffers
+     - n/a
+     - n/a
+     - 597 (hold buffers)
