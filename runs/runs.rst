@@ -147,3 +147,12 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 13.
      - n/a
      - n/a
      - 597 (hold buffers)
+   * - ``15_release_1_0``
+     - c7c458e (``v1.0``)
+     - sign-off, PASS, and ``--release`` PASS, from a fresh clone
+     - +28.9 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 10, then 1 after repair (free tracks)
+     - 0
+     - 6,659

@@ -13,10 +13,14 @@ an AHB-Lite slave on a 400 MHz fabric clock. The block is built flat in ASAP7 at
 
 ## Targets and results
 
-Release 1.0 is signed off. Figures are from run 13, the whole sign-off of
-this tree's flow with `--record` (`runs/13_spares_and_views.rst`), unless the
-row names another run. Figures that rest on the SRAM macros are estimates:
-the kit's macros have one typical Liberty view, taken at every corner with a
+Release 1.0 is signed off. It is commit c7c458e, tagged `v1.0`. The release
+run (run 15, `runs/15_release_1_0.rst`) rebuilt it from a fresh clone with
+`make signoff`, which gave SIGNOFF PASS and passed every own check, and then
+`signoff run signoff/sme.toml --release` gave SIGNOFF PASS with nothing
+open. Its figures equal those of run 13, the whole sign-off with `--record`
+on commit 7d05ef3 (`runs/13_spares_and_views.rst`), from which the table
+below is taken. Figures that rest on the SRAM macros are estimates: the
+kit's macros have one typical Liberty view, taken at every corner with a
 10% derate.
 
 | Target | Limit | Measured | Source |
@@ -47,13 +51,13 @@ the kit's macros have one typical Liberty view, taken at every corner with a
 
 ## State
 
-Release 1.0 is this tree, tagged `v1.0`. Run 13 gave SIGNOFF PASS on
-commit 7d05ef3 with `--record`, and every own check (`make checks`), the
-check of the written constraints (`make check-views-sdc`) and the
-hold-buffer report passed on the same database. The release run, `make
-signoff` and `signoff run signoff/sme.toml --release` on a fresh clone of
-the tagged tree, is recorded in `runs/15_release_1_0.rst` in the commit
-after the tag.
+Release 1.0 is commit c7c458e, tagged `v1.0`, and its figures come from runs
+13 and 15, which agree in every figure. On a fresh clone of the tag,
+`make signoff` passed (SIGNOFF PASS, 30 passed; own checks, written
+constraints and hold-buffer report all passed) in 37 minutes,
+`signoff run signoff/sme.toml --release` passed in 20 minutes, and `make ci`
+passed 5 of 5 steps. The commits after the tag add only the release run's record.
+`signoff/pending` is empty.
 
 Release 1.0 contains the block as signed off in run 10, with these changes
 since run 10:
