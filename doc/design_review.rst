@@ -214,8 +214,8 @@ that part of the fix is still without a test.
        recovery.
      - ``make hold-buffers`` classes every hold buffer by the end it
        serves, with the hold requirement, the skew, the delay of one buffer
-       and the power of each class; run record
-       ``runs/14_hold_buffers.rst``.
+       and the power of each class; run record "Hold buffers by the end
+       they serve".
      - Open: recorded, not recovered
    * - R17
      - The block has no spare cells, so a metal-only fix after tape-out
