@@ -23,11 +23,27 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+# The clock gates' falling arc for an open gate carries a condition that disables the default arc too, so a gate
+# held open by scan_en or test_mode would pass no rising edge and leave its registers untimed in shift mode. Each
+# sequential library is read from a copy without that condition, as sign-off reads it.
+file mkdir $out/liberty
 foreach vt {RVT LVT SLVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_FF_nldm_$date.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  set name asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+  set file [open $lib_dir/$name]
+  set text [read $file]
+  close $file
+  set mended [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+  if {$mended == 0} {
+    puts stderr "hold_buffers: no open-gate arc to mend in $name"
+    exit 1
+  }
+  set file [open $out/liberty/$name w]
+  puts -nonewline $file $text
+  close $file
+  read_liberty $out/liberty/$name
 }
 foreach macro {fakeram7_64x256 fakeregfile_128x64} {
   read_lef $platform/lef/$macro.lef
@@ -128,6 +144,28 @@ dict for {name _} $buffers {
   }
 }
 close $table
+
+# SCAN INPUTS TIMED
+# Every scan input of a clocked flop must have a hold path in either mode. Spare flops have their clock tied.
+set untimed_links {}
+set clocked_links 0
+foreach cell [get_cells -filter "ref_name =~ SDF*"] {
+  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+  if {![llength [get_property $clock_pin clocks]]} {
+    continue
+  }
+  incr clocked_links
+  set slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == SI"] slack_min]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} {
+    lappend untimed_links [get_full_name $cell]/SI
+  }
+}
+puts "hold_buffers: [expr {$clocked_links - [llength $untimed_links]}] of $clocked_links scan inputs timed in $mode mode"
+if {[llength $untimed_links]} {
+  puts stderr "hold_buffers: [llength $untimed_links] scan inputs have no hold path in $mode mode, such as\
+    [lrange $untimed_links 0 2]"
+  exit 1
+}
 if {$mode ne "func"} {
   exit 0
 }
