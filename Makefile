@@ -109,7 +109,7 @@ $(BUILD)/place/sme.odb: $(BUILD)/stamps/place
 
 # CLOCK TREE
 CTS_INPUTS = $(BUILD)/place/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/config.mk flow/clock_tree.tcl flow/modes.tcl \
-  flow/post_cts.tcl flow/report_modes.tcl tools/tools.mk
+  flow/post_cts.tcl flow/scan_restitch.tcl flow/report_modes.tcl tools/tools.mk
 
 $(BUILD)/stamps/cts: FORCE $(BUILD)/place/sme.odb
 	$(call stamp,$(CTS_INPUTS),$(ORFS_SETTINGS))
@@ -119,6 +119,7 @@ $(BUILD)/cts/sme.odb: $(BUILD)/stamps/cts
 	$(call restore_stage,place,3_place)
 	$(RUN_TIME) $(ORFS) do-cts
 	$(call keep_stage,4_cts)
+	cp $(ORFS_RESULTS)/scan_chains.f $(ORFS_RESULTS)/scan_chains.tsv $(@D)
 	$(call report_modes,4_cts)
 
 # ROUTING

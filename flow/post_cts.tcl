@@ -1,4 +1,10 @@
 source $::env(DESIGN_DIR)/modes.tcl
+
+# SCAN CHAINS ON THE TREE
+# The chains are stitched again now that every flop's leaf of the tree is known, so that most scan links join flops
+# of one leaf and need no hold cell.
+source $::env(DESIGN_DIR)/scan_restitch.tcl
+
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
