@@ -47,10 +47,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$t
 
 # SRAMS ON THE REGISTER TREE
 # Each SRAM gets an LVT buffer of its own beside its clock pins, strong enough for their 25 fF each. It is fed
-# from the input net of the driver of the nearest leaf buffer of ungated clk registers, one buffer above the
-# leaves, which makes up for its heavier load and longer wire, so the SRAM is clocked within the registers' own
-# spread. A weaker buffer one level lower clocked the SRAMs up to 64 ps after their registers at FF and cost hold
-# cells at every SRAM input.
+# two levels above the nearest leaf buffer of ungated clk registers, so that the SRAM is clocked ahead of the
+# registers that write it and its 50 ps hold time needs fewer hold cells. The tree builder never sees the macros,
+# because it once put all eight register file clock pins on one leaf. Fed one level above, the register files were
+# clocked 7 to 12 ps after their registers at FF, and with a weaker buffer one level lower up to 64 ps after.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -87,6 +87,7 @@ foreach inst [$block getInsts] {
 }
 
 set sram_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_levels 2
 set offset [ord::microns_to_dbu 3.0]
 set index 0
 foreach inst [lsort -unique [lmap iterm $sram_pins { $iterm getInst }]] {
@@ -106,8 +107,11 @@ foreach inst [lsort -unique [lmap iterm $sram_pins { $iterm getInst }]] {
     }
   }
   set feed [[$nearest findITerm A] getNet]
-  set parent [driver_of $feed]
-  if {$parent ne "" && [string match BUF* [[[$parent getInst] getMaster] getName]]} {
+  for {set level 0} {$level < $feed_levels} {incr level} {
+    set parent [driver_of $feed]
+    if {$parent eq "" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      break
+    }
     set feed [[[$parent getInst] findITerm A] getNet]
   }
   set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$index]
