@@ -57,6 +57,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/modes.tcl
 # that the ends which the repair leaves at its margin still meet hold after extraction.
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+# Setup slack in ps that a hold cell may not take away after the tree.
+export SME_HOLD_SETUP_GUARD = 60
 
 # CLOCK TREE
 # The tree is built by the hook before the stock step, which keeps it as it stands. Timing repair waits until

@@ -9,10 +9,11 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
 # REPAIR
-# Every scan link from one flop's output to the next one's scan input needs a hold cell at the fast corner, so
-# hold repair may add buffers up to 40% of the instances, twice its default.
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 40 \
-  -verbose
+# Setup comes first. Hold repair then keeps its cells off every net whose setup slack they would take below the
+# guard, so that a hold cell goes on the branch of the load that needs it rather than in front of a gate that
+# also feeds a critical path.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -setup_margin $::env(SME_HOLD_SETUP_GUARD) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
