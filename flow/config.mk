@@ -53,11 +53,13 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/modes.tcl
 
 # REPAIR
-# Margins in ps, the platform's time unit. Hold keeps 15 ps beyond the 10 ps uncertainty at both corners, so
-# that the ends which the repair leaves at its margin still meet hold after extraction.
-export HOLD_SLACK_MARGIN = 15
+# Margins in ps, the platform's time unit, beyond the 10 ps hold uncertainty. Each covers the worst gap between
+# the repair's own estimate and sign-off's hold slack at FF, as the specification derives them: 13 ps after the
+# tree and after global routing, 8 ps in the ECO on the extracted wires.
+export HOLD_SLACK_MARGIN = 13
 export SETUP_SLACK_MARGIN = 0
-# Setup slack in ps that a hold cell may not take away after the tree.
+export SME_ECO_HOLD_MARGIN = 8
+# Setup slack that a hold cell may not take away after the tree.
 export SME_HOLD_SETUP_GUARD = 60
 
 # CLOCK TREE

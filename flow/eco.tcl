@@ -7,9 +7,9 @@ foreach scene $scenes {
 }
 
 # WHAT IS LEFT
-# Every scene of both modes counts, on the extracted wires of the routed database. Hold ends count below the
-# margin, 0 ps unless SME_ECO_HOLD_MARGIN asks for more.
-set ::hold_margin [expr {[info exists ::env(SME_ECO_HOLD_MARGIN)] ? $::env(SME_ECO_HOLD_MARGIN) : 0}]
+# Every scene of both modes counts, on the extracted wires of the routed database. A hold end counts below
+# SME_ECO_HOLD_MARGIN, which covers the gap from this extraction to sign-off's, and is repaired up to it.
+set ::hold_margin $::env(SME_ECO_HOLD_MARGIN)
 proc violations {} {
   set found [dict create]
   foreach {side kind limit} [list max setup 0 min hold $::hold_margin] {
@@ -37,7 +37,7 @@ if {[tcl::mathop::+ {*}[dict values $before]] == 0} {
   # REPAIR
   # Slew and capacitance first, then setup and hold at both corners of both modes.
   repair_design
-  repair_timing -setup_margin 0 -hold_margin [expr {max(5, $::hold_margin)}] -verbose
+  repair_timing -setup_margin 0 -hold_margin $::hold_margin -verbose
   foreach inst [[ord::get_db_block] getInsts] {
     if {[dict exists $places $inst] && [dict get $places $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       $inst setPlacementStatus LOCKED

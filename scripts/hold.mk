@@ -27,3 +27,57 @@ hold-buffers:
 	  || { grep -h 'hold_power:\|Error' $(HOLD_REPORT)/power.log; exit 1; }
 	python3 scripts/hold_buffers.py $(HOLD_REPORT) --margin $(HOLD_MARGIN) --report $(HOLD_REPORT)/report.txt
 	cat $(HOLD_REPORT)/report.txt
+
+# HOLD GAP
+# Sign-off's hold slack at FF against the flow's own estimate of it, per end, for the estimate of each repair: the
+# placement at the tree stage, the global routes, and the extracted wires that the ECO stage reads. The sessions
+# load the database and both modes as the flow does, at most GAP_THREADS threads each. GAP_DATABASE holds sme.odb,
+# sme.sdc and sme.spef, and GAP_SIGNOFF is a sign-off run of that database.
+GAP_DATABASE ?= $(BUILD)/$(FINAL_STAGE)
+GAP_SIGNOFF ?= $(BUILD)/signoff-full
+GAP_REPORT ?= $(CHECKS)/hold_gap
+GAP_KNOWN_END ?= u_gather.buffer[3].data[252]$$_DFF_P_/SI
+GAP_NEAR ?= 40
+GAP_THREADS ?= 4
+GAP_ESTIMATES := placement global_route extraction
+GAP_LIMITS = --known-end '$(GAP_KNOWN_END)' --near $(GAP_NEAR) --margin $(HOLD_MARGIN)
+
+.PHONY: hold-gap hold-gap-bad hold-gap-ports
+hold-gap:
+	rm -rf $(GAP_REPORT)
+	mkdir -p $(GAP_REPORT)
+	ls $(GAP_DATABASE)/sme.odb $(GAP_DATABASE)/sme.sdc $(GAP_DATABASE)/sme.spef > /dev/null
+	for estimate in $(GAP_ESTIMATES); do \
+	  $(ORFS) NUM_CORES=$(GAP_THREADS) WORK_HOME=$(abspath $(GAP_REPORT))/orfs RESULTS_DIR=$(abspath $(GAP_DATABASE)) \
+	    run RUN_SCRIPT=scripts/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_$$estimate SME_GAP_ESTIMATE=$$estimate \
+	    SME_GAP_SPEF=$(abspath $(GAP_DATABASE))/sme.spef SME_GAP_TABLE=$(abspath $(GAP_REPORT))/$$estimate.tsv \
+	    > $(GAP_REPORT)/$$estimate.log \
+	    || { grep -h 'hold_gap:\|Error' $(GAP_REPORT)/$$estimate.log; exit 1; }; \
+	  grep -h '^hold_gap:' $(GAP_REPORT)/$$estimate.log; \
+	done
+	python3 scripts/hold_gap.py $(GAP_REPORT) --signoff $(GAP_SIGNOFF) $(GAP_LIMITS)
+	cat $(GAP_REPORT)/report.txt
+
+# A sign-off table cut off inside a slack row, and a sign-off run without its shift mode, must each stop the report.
+GAP_BAD = $(GAP_REPORT)_bad
+hold-gap-bad:
+	rm -rf $(GAP_BAD)
+	mkdir -p $(GAP_BAD)/cut/timing/func/FF $(GAP_BAD)/cut/timing/shift/FF $(GAP_BAD)/half/timing/func/FF
+	cp tests/cases/hold_gap_sta_cut.tsv $(GAP_BAD)/cut/timing/func/FF/sta.tsv
+	cp $(GAP_SIGNOFF)/timing/shift/FF/sta.tsv $(GAP_BAD)/cut/timing/shift/FF/sta.tsv
+	cp $(GAP_SIGNOFF)/timing/func/FF/sta.tsv $(GAP_BAD)/half/timing/func/FF/sta.tsv
+	! python3 scripts/hold_gap.py $(GAP_BAD) --signoff $(GAP_BAD)/cut $(GAP_LIMITS) 2> $(GAP_BAD)/cut.txt
+	grep 'slack line not understood' $(GAP_BAD)/cut.txt
+	! python3 scripts/hold_gap.py $(GAP_BAD) --signoff $(GAP_BAD)/half $(GAP_LIMITS) 2> $(GAP_BAD)/half.txt
+	grep 'missing input' $(GAP_BAD)/half.txt
+
+# PORT BUFFERS AGAINST A MINIMUM INPUT DELAY
+# Reads the classed buffers that make hold-buffers leaves in HOLD_REPORT.
+GAP_PORTS_REPORT ?= $(CHECKS)/hold_ports
+GAP_INPUT_DELAYS ?= 10 20 30 40
+hold-gap-ports:
+	mkdir -p $(GAP_PORTS_REPORT)
+	python3 scripts/hold_ports.py $(HOLD_REPORT) --margin $(HOLD_MARGIN) --delays $(GAP_INPUT_DELAYS) \
+	  > $(GAP_PORTS_REPORT)/report.txt
+	cat $(GAP_PORTS_REPORT)/report.txt
+
