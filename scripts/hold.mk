@@ -81,3 +81,19 @@ hold-gap-ports:
 	  > $(GAP_PORTS_REPORT)/report.txt
 	cat $(GAP_PORTS_REPORT)/report.txt
 
+# SRAM PATHS AND CLOCK LEAD
+# The worst setup slack at SS and hold slack at FF of the paths into each group of macro pins and out of the read
+# data, and each macro clock pin's lead on the mean arrival at the clk registers, on the flow's extracted wires.
+SRAM_REPORT ?= $(CHECKS)/sram_timing
+SRAM_STAGE ?= $(FINAL_STAGE)
+
+.PHONY: sram-timing
+sram-timing:
+	rm -rf $(SRAM_REPORT)
+	mkdir -p $(SRAM_REPORT)
+	for corner in SS FF; do \
+	  DESIGN=$(BUILD)/$(SRAM_STAGE)/sme.def SPEF=$(BUILD)/$(SRAM_STAGE)/sme.spef SDC=$(SDC_FUNC) CORNER=$$corner \
+	    OUT=$(SRAM_REPORT) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/sram_timing.tcl > $(SRAM_REPORT)/$$corner.log 2>&1 \
+	    || { grep -h 'sram_timing:\|Error' $(SRAM_REPORT)/$$corner.log; exit 1; }; \
+	done
+	cat $(SRAM_REPORT)/paths_SS.tsv $(SRAM_REPORT)/paths_FF.tsv $(SRAM_REPORT)/lead_FF.tsv

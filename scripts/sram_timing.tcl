@@ -1,0 +1,118 @@
+set design $::env(DESIGN)
+set corner $::env(CORNER)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+foreach file [list $design $::env(SDC) $::env(SPEF)] {
+  if {![file exists $file]} {
+    puts stderr "sram_timing: no file $file"
+    exit 1
+  }
+}
+if {$corner ni {SS FF}} {
+  puts stderr "sram_timing: corner $corner is neither SS nor FF"
+  exit 1
+}
+
+# LIBRARIES OF THE CORNER
+suppress_message STA 1212
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach vt {RVT LVT SLVT} {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro {fakeram7_64x256 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+  read_liberty $lib_dir/$macro.lib
+}
+if {[string match *.odb $design]} {
+  read_db $design
+} else {
+  read_def $design
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef $::env(SPEF)
+
+# MACRO PINS BY GROUP
+set groups {
+  address {addr_in raddr_in waddr_in}
+  write_data {wd_in wdata_in wmask_in}
+  control {we_in ce_in wen_in ren_in}
+  read_data {rd_out rdata_out}
+}
+set macros [get_cells -filter "ref_name =~ fake*"]
+if {[llength $macros] != 6} {
+  puts stderr "sram_timing: [llength $macros] macros, not 6"
+  exit 1
+}
+set table [open $::env(OUT)/paths_$corner.tsv w]
+puts $table "macros\tgroup\tside\tslack_ps\tendpoint\tstartpoint"
+set side [expr {$corner eq "SS" ? "max" : "min"}]
+foreach {kind master} {accumulator fakeregfile_128x64 staging fakeram7_64x256} {
+  dict for {group names} $groups {
+    set pins {}
+    foreach macro [get_cells -filter "ref_name == $master"] {
+      foreach name $names {
+        lappend pins {*}[get_pins -quiet [get_full_name $macro]/${name}*]
+      }
+    }
+    if {![llength $pins]} {
+      continue
+    }
+    if {$group eq "read_data"} {
+      set ends [find_timing_paths -path_delay $side -from $pins -group_path_count 1 -sort_by_slack]
+    } else {
+      set ends [find_timing_paths -path_delay $side -to $pins -group_path_count 1 -sort_by_slack]
+    }
+    if {![llength $ends]} {
+      puts stderr "sram_timing: no $side path for $kind $group"
+      exit 1
+    }
+    set end [lindex $ends 0]
+    set pins [lreverse [[$end path] pins]]
+    set start [lindex $pins 0]
+    foreach pin $pins {
+      if {![sta::is_clock $pin]} {
+        break
+      }
+      set start $pin
+    }
+    puts $table [format "%s\t%s\t%s\t%.1f\t%s\t%s" $kind $group $side [sta::time_sta_ui [$end slack]] \
+      [get_full_name [$end pin]] [get_full_name $start]]
+  }
+}
+close $table
+
+# CLOCK LEAD
+# Each macro's clock pin against the mean rising arrival at the clk registers, each midway between early and late.
+proc arrival {pin} {
+  expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}
+}
+set sum 0.0
+set count 0
+foreach pin [all_registers -clock_pins -rise_clock clk -edge_triggered] {
+  if {[string match fake* [get_property [$pin instance] ref_name]]} {
+    continue
+  }
+  set sum [expr {$sum + [arrival $pin]}]
+  incr count
+}
+set mean [expr {$sum / $count}]
+set table [open $::env(OUT)/lead_$corner.tsv w]
+puts $table "clock_pin\tarrival_ps\tlead_ps"
+foreach macro $macros {
+  foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+    if {![sta::is_clock $pin]} {
+      continue
+    }
+    set at [arrival $pin]
+    puts $table [format "%s\t%.1f\t%.1f" [get_full_name $pin] $at [expr {$mean - $at}]]
+  }
+}
+puts $table [format "registers\t%.1f\t-" $mean]
+close $table
