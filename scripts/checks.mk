@@ -20,7 +20,6 @@ CLOCK_STAGE ?= cts
 FINAL_STAGE ?= eco
 FLOORPLAN_DEF = $(BUILD)/$(FLOORPLAN_STAGE)/sme.def
 FLOORPLAN_CONFIG = flow/config.mk
-FLOORPLAN_NETLIST = $(CHECKS)/netlists/$(FLOORPLAN_STAGE).v
 PLACED_DEF = $(BUILD)/$(PLACED_STAGE)/sme.def
 PLACED_SDC = constraints/sme_$$mode.sdc
 RESET4STATE_SOURCES = $(SIM_CELLS)/asap7_R.v $(RTL_FILES) $(MACRO_MODELS)
@@ -28,22 +27,34 @@ CLOCK_DESIGN = $(BUILD)/$(CLOCK_STAGE)/sme.def
 CLOCK_SPEF ?=
 FINAL_DEF = $(BUILD)/$(FINAL_STAGE)/sme.def
 FINAL_NETLIST = $(CHECKS)/netlists/$(FINAL_STAGE).v
+SCAN_ORDER_DIR ?= $(BUILD)/cts
 
-.PHONY: check-floorplan check-placed reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift checks
+.PHONY: check-floorplan check-placed reset4state reset4state-final clock-tree vt-mix leakage-tt scan-chains scan-shift \
+  scan-chains-bad scan-shift-bad checks
 
 # NETLISTS OF LAYOUT STAGES
 $(CHECKS)/netlists/%.v: $(BUILD)/%/sme.def
 	mkdir -p $(@D)
 	DESIGN=$< NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/def_to_verilog.tcl > $(@D)/$*.log 2>&1
 
-# FLOORPLAN AND SCAN PLAN
-check-floorplan: $(FLOORPLAN_NETLIST)
+# FLOORPLAN
+check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
 	DESIGN=$(FLOORPLAN_DEF) CONFIG=$(FLOORPLAN_CONFIG) ITEMS=$(CHECKS)/floorplan/layout.items \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/layout.log 2>&1
-	python3 scripts/scan_chains.py $< --items $(CHECKS)/floorplan/chains.items \
-	  --unscanned '$(UNSCANNED)' --unscanned '$(SPARE_FLOPS)' --sync-first '$(SYNC_FIRST)' | tee $(CHECKS)/floorplan/chains.txt
-	$(VERDICT) floorplan $(CHECKS)/floorplan/layout.items $(CHECKS)/floorplan/chains.items
+	$(VERDICT) floorplan $(CHECKS)/floorplan/layout.items
+
+# SCAN CHAINS
+# The chains are traced on the final netlist and held to the scan plan and to the order handed to the tester.
+SCAN_CHAINS_OUT ?= $(CHECKS)/scan_chains
+SCAN_RULES = --unscanned '$(UNSCANNED)' --unscanned '$(SPARE_FLOPS)' --sync-first '$(SYNC_FIRST)'
+
+scan-chains: $(FINAL_NETLIST)
+	mkdir -p $(SCAN_CHAINS_OUT)
+	rm -f $(SCAN_CHAINS_OUT)/$(FINAL_STAGE).items
+	python3 scripts/scan_chains.py $< --order $(SCAN_ORDER_DIR) --items $(SCAN_CHAINS_OUT)/$(FINAL_STAGE).items \
+	  $(SCAN_RULES) | tee $(SCAN_CHAINS_OUT)/$(FINAL_STAGE).txt
+	$(VERDICT) scan_chains $(SCAN_CHAINS_OUT)/$(FINAL_STAGE).items
 
 # PLACED DATABASE
 # Each mode's constraints are read in a session of their own. The spare clusters are those of the specification.
@@ -96,18 +107,81 @@ leakage-tt: $(FINAL_NETLIST)
 	$(VERDICT) leakage_tt $(CHECKS)/leakage_tt/$(FINAL_STAGE).items
 
 # SCAN SHIFT
+# The shift takes its lengths and inversions from the handed-off plusargs. A shift cannot see the order inside a
+# chain, so the trace in front of it holds the netlist to the handed-off table.
+SCAN_SHIFT_OUT ?= $(CHECKS)/scan_shift
+
 scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
-	mkdir -p $(CHECKS)/scan_shift
-	python3 scripts/scan_chains.py $< --plusargs $(CHECKS)/scan_shift/chains.f | tee $(CHECKS)/scan_shift/chains.txt || true
-	$(call simulate_gates,scan_shift_tb,$< $(MACRO_MODELS) tests/scan_shift_tb.sv -f $(CHECKS)/scan_shift/chains.f) \
-	  > $(CHECKS)/scan_shift/$(FINAL_STAGE).log 2>&1
-	grep -E '^(PASS|FAIL)'$$'\t' $(CHECKS)/scan_shift/$(FINAL_STAGE).log > $(CHECKS)/scan_shift/$(FINAL_STAGE).items || true
-	$(VERDICT) scan_shift $(CHECKS)/scan_shift/$(FINAL_STAGE).items
+	mkdir -p $(SCAN_SHIFT_OUT)
+	rm -f $(SCAN_SHIFT_OUT)/*.items
+	python3 scripts/scan_chains.py $< --order $(SCAN_ORDER_DIR) --order-only --key scan_shift \
+	  --items $(SCAN_SHIFT_OUT)/order.items | tee $(SCAN_SHIFT_OUT)/chains.txt
+	status=0; \
+	$(call simulate_gates,scan_shift_tb,$< $(MACRO_MODELS) tests/scan_shift_tb.sv -f $(SCAN_ORDER_DIR)/scan_chains.f) \
+	  > $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)'$$'\t' $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).log > $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).items || \
+	  printf 'FAIL\tscan_shift.run\t\tthe simulation printed no result\n' > $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).items; \
+	$(VERDICT) scan_shift $(SCAN_SHIFT_OUT)/order.items $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).items; \
+	if [ $$status -ne 0 ]; then echo "scan-shift: the simulation ended with status $$status"; exit 1; fi
+
+# BAD HANDED-OFF ORDERS
+# Each case edits a copy of the handed-off order, and the check must fail on the item that the edit breaks. The
+# chain rules must also fail on the small netlist with a flop on the wrong clock, a scan enable tied low and a
+# chain ending on a synchronizer's first stage.
+SCAN_BAD := $(CHECKS)/scan_bad
+
+# $(call scan_bad_orders,FOLDER)
+define scan_bad_orders
+	rm -rf $(1)
+	mkdir -p $(1)/swapped $(1)/dropped $(1)/inverted
+	sed -f tests/cases/scan_order_swapped.sed $(SCAN_ORDER_DIR)/scan_chains.tsv > $(1)/swapped/scan_chains.tsv
+	sed -f tests/cases/scan_order_dropped.sed $(SCAN_ORDER_DIR)/scan_chains.tsv > $(1)/dropped/scan_chains.tsv
+	cp $(SCAN_ORDER_DIR)/scan_chains.f $(1)/swapped
+	cp $(SCAN_ORDER_DIR)/scan_chains.f $(1)/dropped
+	cp $(SCAN_ORDER_DIR)/scan_chains.tsv $(1)/inverted
+	sed -f tests/cases/scan_order_inverted.sed $(SCAN_ORDER_DIR)/scan_chains.f > $(1)/inverted/scan_chains.f
+	! cmp -s $(1)/swapped/scan_chains.tsv $(SCAN_ORDER_DIR)/scan_chains.tsv
+	! cmp -s $(1)/dropped/scan_chains.tsv $(SCAN_ORDER_DIR)/scan_chains.tsv
+	! cmp -s $(1)/inverted/scan_chains.f $(SCAN_ORDER_DIR)/scan_chains.f
+endef
+
+# $(call expect_failure,TARGET,FOLDER,ITEMS FILE,KEY): the target runs on the order in FOLDER and writes there.
+define expect_failure
+	if $(MAKE) --no-print-directory $(1) SCAN_ORDER_DIR=$(2) SCAN_CHAINS_OUT=$(2) SCAN_SHIFT_OUT=$(2); then \
+	  echo "$(1) passed the bad order in $(2)"; exit 1; \
+	fi
+	grep -q '^FAIL'$$'\t''$(4)'$$'\t' $(2)/$(3) || { echo "$(1) failed on $(2), but not on $(4)"; exit 1; }
+endef
+
+scan-chains-bad: $(FINAL_NETLIST)
+	$(call scan_bad_orders,$(SCAN_BAD)/chains)
+	$(call expect_failure,scan-chains,$(SCAN_BAD)/chains/swapped,$(FINAL_STAGE).items,scan_chains.order)
+	$(call expect_failure,scan-chains,$(SCAN_BAD)/chains/dropped,$(FINAL_STAGE).items,scan_chains.order)
+	$(call expect_failure,scan-chains,$(SCAN_BAD)/chains/inverted,$(FINAL_STAGE).items,scan_chains.lengths)
+	python3 scripts/scan_chains.py tests/cases/scan_tiny_broken.v --items $(SCAN_BAD)/chains/tiny.items $(SCAN_RULES)
+	if $(VERDICT) scan_chains $(SCAN_BAD)/chains/tiny.items; then echo "scan_tiny_broken.v passed"; exit 1; fi
+	for key in domains enable ends; do \
+	  grep -q '^FAIL'$$'\t'"scan_chains.$$key"$$'\t' $(SCAN_BAD)/chains/tiny.items \
+	    || { echo "scan_tiny_broken.v did not fail scan_chains.$$key"; exit 1; }; \
+	done
+	echo "scan-chains failed on every bad order and on scan_tiny_broken.v, as it must"
+
+# A shift cannot see two flops swapped or a table one flop short, so only the trace fails those cases. The shift
+# must fail the chain whose inversion is turned over.
+scan-shift-bad: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
+	$(call scan_bad_orders,$(SCAN_BAD)/shift)
+	$(call expect_failure,scan-shift,$(SCAN_BAD)/shift/swapped,order.items,scan_shift.order)
+	$(call expect_failure,scan-shift,$(SCAN_BAD)/shift/dropped,order.items,scan_shift.order)
+	$(call expect_failure,scan-shift,$(SCAN_BAD)/shift/inverted,order.items,scan_shift.lengths)
+	grep -q '^FAIL'$$'\t''scan_shift.chain5'$$'\t' $(SCAN_BAD)/shift/inverted/$(FINAL_STAGE).items \
+	  || { echo "the shift passed chain 5 with its inversion turned over"; exit 1; }
+	echo "scan-shift failed on the bad orders, as it must"
 
 # Every own check on the final database, after the sign-off command.
 checks:
 	status=0; \
-	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-shift whitebox; do \
+	for target in check-floorplan reset4state reset4state-final clock-tree vt-mix leakage-tt scan-chains scan-shift \
+	    whitebox; do \
 	  $(MAKE) --no-print-directory $$target FLOORPLAN_STAGE=place CLOCK_STAGE=$(FINAL_STAGE) \
 	    CLOCK_SPEF=$(BUILD)/$(FINAL_STAGE)/sme.spef || status=1; \
 	done; \

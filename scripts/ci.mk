@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan
+CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan
 
 .PHONY: ci $(CI_STEPS)
 
@@ -27,15 +27,26 @@ ci-equiv:
 ci-early:
 	$(SIGNOFF_RUN) --early $(BUILD)/place/sme.def --out $(BUILD)/signoff-ci-early
 
-# FLOORPLAN AND SCAN PLAN
+# FLOORPLAN
 ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=place
 
-# The function checks run beside the flow, and the three checks of the placed design beside each other once the
-# flow has placed it, whatever its own checks found. A step whose input was never made counts as failed.
+# FLOW FROM PLACEMENT TO THE FINAL DATABASE
+ci-final:
+	rm -f $(CI_OUT)/final
+	$(MAKE) --no-print-directory eco
+	touch $(CI_OUT)/final
+
+# SCAN CHAINS ON THE FINAL NETLIST
+ci-scan:
+	$(MAKE) --no-print-directory scan-chains
+
+# The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
+# design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check
+# runs on the final database. A step whose input was never made counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/*.result $(CI_OUT)/summary
+	@rm -f $(CI_OUT)/*.result $(CI_OUT)/*.log $(CI_OUT)/summary
 	@step() { \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$1 > $(CI_OUT)/$$1.log 2>&1; then result=passed; else result=failed; fi; \
@@ -45,6 +56,8 @@ ci:
 	step ci-place; \
 	if [ -f $(CI_OUT)/placed ]; then \
 	  step ci-equiv & step ci-early & step ci-floorplan & \
+	  step ci-final; \
+	  if [ -f $(CI_OUT)/final ]; then step ci-scan; fi; \
 	fi; \
 	wait; \
 	passed=0; failed=0; \

@@ -114,7 +114,7 @@ def trace(design, index):
     return flops, parity, f"chain {index} has no end"
 
 
-def synchroniser_first_stages(design, domains, port_domain, patterns):
+def synchronizer_first_stages(design, domains, port_domain, patterns):
     """Flops named as first stages, or fed from another domain through buffers alone."""
     found = set()
     for name, instance in design.instances.items():
@@ -135,21 +135,120 @@ def synchroniser_first_stages(design, domains, port_domain, patterns):
     return found
 
 
+class OrderError(Exception):
+    pass
+
+
+def netlist_name(name):
+    return name[1:] if name.startswith("\\") else name
+
+
+def table_name(name):
+    return re.sub(r"\\(.)", r"\1", name)
+
+
+def read_table(path):
+    """Flops of each chain in the handed-off table, by position."""
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0].split("\t") != ["chain", "position", "flop"]:
+        raise OrderError(f"{path} line 1 is not the header chain, position, flop")
+    chains = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 3 or not fields[0].isdigit() or not fields[1].isdigit() or not fields[2]:
+            raise OrderError(f"{path} line {number} is not read: {line!r}")
+        flops = chains.setdefault(int(fields[0]), [])
+        if int(fields[1]) != len(flops) + 1:
+            raise OrderError(f"{path} line {number} gives chain {fields[0]} position {fields[1]} "
+                             f"after position {len(flops)}")
+        flops.append(table_name(fields[2]))
+    return chains
+
+
+def read_record(path):
+    """Plusargs of the handed-off record: the chain count, and each chain's length and inversion."""
+    values = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if not line.strip():
+                continue
+            match = re.fullmatch(r"\+(chains|length\d+|invert\d+)=(\d+)", line.strip())
+            if not match:
+                raise OrderError(f"{path} line {number} is not read: {line.rstrip()!r}")
+            if match[1] in values:
+                raise OrderError(f"{path} line {number} gives +{match[1]} again")
+            values[match[1]] = int(match[2])
+    return values
+
+
+def read_order_file(read, path):
+    try:
+        return read(path), None
+    except OSError as error:
+        return {}, f"{error.strerror}: {path}"
+    except OrderError as error:
+        return {}, str(error)
+
+
+def first_difference(listed, traced):
+    for position, (expected, found) in enumerate(zip(listed, traced), 1):
+        if expected != found:
+            return f"position {position} is {expected} in the table and {found} in the netlist"
+    if len(listed) > len(traced):
+        return f"position {len(traced) + 1} is {listed[len(traced)]} in the table, past the netlist's last flop"
+    if len(traced) > len(listed):
+        return f"position {len(listed) + 1} is {traced[len(listed)]} in the netlist, past the table's last flop"
+    return None
+
+
+def compare_order(chains, table, record):
+    """Each chain's first difference from the handed-off table, and each length or inversion that differs."""
+    count = len(chains)
+    order = [f"the table holds chain {index}, which the netlist lacks" for index in sorted(table) if index >= count]
+    lengths = [f"+{key} is {value}, which the netlist lacks" for key, value in sorted(record.items())
+               if key != "chains" and int(re.sub(r"^\D+", "", key)) >= count]
+    if record.get("chains") != count:
+        lengths.insert(0, f"+chains is {record.get('chains', 'missing')}, the netlist has {count}")
+    for index, flops, parity, problem in chains:
+        if problem:
+            order.append(f"chain {index} is not compared: {problem}")
+            lengths.append(f"chain {index} is not compared: {problem}")
+            continue
+        if index not in table:
+            order.append(f"chain {index} is not in the table")
+        else:
+            difference = first_difference(table[index], [netlist_name(name) for name in flops])
+            if difference:
+                order.append(f"chain {index}: {difference}")
+        for key, traced in ((f"length{index}", len(flops)), (f"invert{index}", parity)):
+            if record.get(key) != traced:
+                lengths.append(f"+{key} is {record.get(key, 'missing')}, the netlist gives {traced}")
+    return order, lengths
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and hold them to the scan plan.")
+    parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist and hold them to the scan plan "
+                                                 "and to the handed-off order.")
     parser.add_argument("netlist")
     parser.add_argument("--top", default="sme")
     parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--items", help="write PASS/FAIL items of the chain rules here")
-    parser.add_argument("--plusargs", help="write each chain's length and inversion as plusargs here")
+    parser.add_argument("--items", help="write PASS/FAIL items here")
+    parser.add_argument("--key", default="scan_chains", help="key prefix of the items")
+    parser.add_argument("--order", help="folder of the handed-off order, scan_chains.tsv and scan_chains.f")
+    parser.add_argument("--order-only", action="store_true",
+                        help="write only the comparison with the handed-off order")
     parser.add_argument("--sync-first", action="append", default=[],
-                        help="instance names (glob) of synchroniser first stages")
+                        help="instance names (glob) of synchronizer first stages")
     parser.add_argument("--unscanned", action="append", default=[],
                         help="instance names (glob) of flops planned outside the chains")
     args = parser.parse_args()
 
     if not os.path.isfile(args.netlist):
         print(f"scan_chains: no netlist {args.netlist}", file=sys.stderr)
+        return 1
+    if args.order_only and not args.order or args.order and not args.items:
+        print("scan_chains: --order needs --items, and --order-only needs --order", file=sys.stderr)
         return 1
     design = reader.read(args.netlist, args.top)
     clocks = {design.find("clk"): "clk", design.find("hclk"): "hclk"}
@@ -176,49 +275,78 @@ def main():
         end = flops[-1] if flops else "-"
         print(f"{index:5} {len(flops):6} {parity:7} {','.join(kinds):12} {problem or end}")
 
-    if args.plusargs:
-        with open(args.plusargs, "w") as handle:
-            handle.write(f"+chains={args.chains}\n")
-            for index, flops, parity, problem in chains:
-                handle.write(f"+length{index}={len(flops)}\n+invert{index}={parity}\n")
-
     if not args.items:
         return 0 if all(problem is None for *_, problem in chains) else 1
 
     items = []
 
-    def item(ok, key, figure, message):
-        items.append(f"{'PASS' if ok else 'FAIL'}\t{key}\t{figure}\t{message}")
+    def item(ok, name, figure, message):
+        items.append(f"{'PASS' if ok else 'FAIL'}\t{args.key}.{name}\t{figure}\t{message}")
 
-    tied = [index for index, flops, parity, problem in chains if problem and "tied" in problem]
-    if len(tied) == args.chains:
-        item(False, "floorplan.chains.stitched", "0", "chains not stitched: every scan_out is tied")
-    else:
-        broken = [problem for *_, problem in chains if problem]
-        item(not broken, "floorplan.chains.stitched", str(args.chains - len(broken)),
-             "; ".join(broken) or f"{args.chains} chains from scan_in to scan_out")
+    def planned_outside(name):
+        return any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in args.unscanned)
 
-        wrong = [f"chain {index} holds {sorted({str(domains.get(name)) for name in flops})}"
-                 for index, flops, *_ in chains
-                 if {domains.get(name) for name in flops} - {"hclk" if index == 0 else "clk"}]
-        item(not wrong, "floorplan.chains.domains", "", "; ".join(wrong) or "chain 0 hclk, chains 1 to 7 clk")
+    # CHAIN RULES
+    if not args.order_only:
+        tied = [index for index, flops, parity, problem in chains if problem and "tied" in problem]
+        if len(tied) == args.chains:
+            item(False, "stitched", "0", "chains not stitched: every scan_out is tied")
+        else:
+            broken = [problem for *_, problem in chains if problem]
+            item(not broken, "stitched", str(args.chains - len(broken)),
+                 "; ".join(broken) or f"{args.chains} chains from scan_in to scan_out")
 
-        lengths = [len(flops) for index, flops, *_ in chains if index > 0]
-        spread = max(lengths) - min(lengths) if lengths else 0
-        item(spread <= 1, "floorplan.chains.balance", str(spread),
-             f"clk chains hold {min(lengths)} to {max(lengths)} flops" if lengths else "no clk chain")
+            chained = [name for _, flops, *_ in chains for name in flops]
+            on_chain = set(chained)
+            loose = [name for name in chained
+                     if not from_scan_enable(design, design.instances[name].pins["SE"][0])]
+            item(not loose, "enable", str(len(loose)),
+                 f"scan enable not from scan_en: {', '.join(loose[:5])}" if loose else
+                 f"every one of {len(chained)} flops on a chain shifts on scan_en")
 
-        chained = {name for _, flops, *_ in chains for name in flops}
-        outside = sorted(name for name in domains
-                         if name not in chained
-                         and not any(fnmatch.fnmatchcase(name.lstrip("\\"), pattern) for pattern in args.unscanned))
-        item(not outside, "floorplan.chains.coverage", str(len(outside)),
-             f"flops outside every chain: {', '.join(outside[:5])}" if outside else "every flop is on a chain")
+            wrong = [f"chain {index} holds {sorted({str(domains.get(name)) for name in flops})}"
+                     for index, flops, *_ in chains
+                     if {domains.get(name) for name in flops} - {"hclk" if index == 0 else "clk"}]
+            item(not wrong, "domains", "", "; ".join(wrong) or "chain 0 hclk, chains 1 to 7 clk")
 
-        first = synchroniser_first_stages(design, domains, port_domain, args.sync_first)
-        ends = [f"chain {index} ends on {flops[-1]}" for index, flops, *_ in chains if flops and flops[-1] in first]
-        item(not ends, "floorplan.chains.ends", str(len(first)),
-             "; ".join(ends) or f"no chain ends on one of {len(first)} synchroniser first stages")
+            lengths = [len(flops) for index, flops, *_ in chains if index > 0]
+            spread = max(lengths) - min(lengths) if lengths else 0
+            item(spread <= 1, "balance", str(spread),
+                 f"clk chains hold {min(lengths)} to {max(lengths)} flops" if lengths else "no clk chain")
+
+            outside = sorted(name for name in domains if name not in on_chain and not planned_outside(name))
+            item(not outside, "coverage", str(len(outside)),
+                 f"flops outside every chain: {', '.join(outside[:5])}" if outside else "every flop is on a chain")
+
+            inside = [name for name in chained if planned_outside(name)]
+            item(not inside, "unscanned", str(len(inside)),
+                 f"flops planned outside the chains are on one: {', '.join(inside[:5])}" if inside else
+                 "no flop planned outside the chains is on one")
+
+            first = synchronizer_first_stages(design, domains, port_domain, args.sync_first)
+            ends = [f"chain {index} ends on {flops[-1]}"
+                    for index, flops, *_ in chains if flops and flops[-1] in first]
+            item(not ends, "ends", str(len(first)),
+                 "; ".join(ends) or f"no chain ends on one of {len(first)} synchronizer first stages")
+
+    # HANDED-OFF ORDER
+    if args.order:
+        table_path = os.path.join(args.order, "scan_chains.tsv")
+        record_path = os.path.join(args.order, "scan_chains.f")
+        table, table_problem = read_order_file(read_table, table_path)
+        record, record_problem = read_order_file(read_record, record_path)
+        order, lengths = compare_order(chains, table, record)
+        total = sum(len(flops) for _, flops, *_ in chains)
+        if table_problem:
+            item(False, "order", "", f"handed-off table not read: {table_problem}")
+        else:
+            item(not order, "order", str(len(order)),
+                 "; ".join(order) or f"{len(chains)} chains of {total} flops in the order of {table_path}")
+        if record_problem:
+            item(False, "lengths", "", f"handed-off plusargs not read: {record_problem}")
+        else:
+            item(not lengths, "lengths", str(len(lengths)),
+                 "; ".join(lengths) or f"lengths and inversions of {len(chains)} chains as in {record_path}")
 
     with open(args.items, "w") as handle:
         handle.write("\n".join(items) + "\n")

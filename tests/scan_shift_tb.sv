@@ -41,6 +41,8 @@ module scan_shift_tb;
     // EXPECTED CHAINS
     if (!$value$plusargs("chains=%d", chains))
       $fatal(1, "no +chains given");
+    if (chains < 1 || chains > MAX_CHAINS)
+      $fatal(1, "+chains=%0d is outside 1 to %0d", chains, MAX_CHAINS);
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
@@ -49,6 +51,8 @@ module scan_shift_tb;
       if (!$value$plusargs($sformatf("length%0d=%%d", k), length[k]) ||
           !$value$plusargs($sformatf("invert%0d=%%d", k), invert[k]))
         $fatal(1, "no length or inversion given for chain %0d", k);
+      if (length[k] < 1 || !(invert[k] inside {0, 1}))
+        $fatal(1, "chain %0d has length %0d and inversion %0d", k, length[k], invert[k]);
       cycles = (length[k] > cycles) ? length[k] : cycles;
       errors[k] = 0;
       unknown[k] = 0;

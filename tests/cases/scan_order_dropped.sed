@@ -1,0 +1,2 @@
+# The last flop of the last chain is missing from the handed-off table.
+$d
