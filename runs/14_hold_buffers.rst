@@ -17,10 +17,10 @@ Method
 hold path through its output at FF, on the flow's extracted parasitics.
 Functional mode is read as the layout flow reads it, with ``scan_en`` free,
 so that shift paths are timed against ``clk`` as the repair saw them. Shift
-mode gets a session of its own, and the worse path of the two counts. The
-timer passes no clock through a gate whose test enable is held at 1, so
-shift mode times only 48 buffers. Functional mode times 7,629, so five are
-timed in shift mode alone. Each buffer is classed by the end of that path:
+mode gets a session of its own, and the worse path of the two counts.
+Functional mode times 7,629 buffers and shift mode 7,632, and every one of
+the 10,322 clocked scan inputs has a hold path in both. Each buffer is
+classed by the end of that path:
 
 - port, when the path starts at an input or ends at an output;
 - SRAM input, when it ends at a macro pin;
@@ -240,7 +240,23 @@ What was not measured
   goes, which moves them by a picosecond or two.
 - The activity comes from a run without cell delays, so glitch power is
   left out.
-- Shift mode times few buffers, because the timer passes no clock through
-  a gate whose test enable is held at 1. Every scan link is timed in
-  functional mode with ``scan_en`` free.
 - No recovery was tried, and nothing in the design was changed.
+
+Correction
+----------
+
+The first version of this record said that shift mode timed only 48
+buffers, because the timer passes no clock through a gate whose test
+enable is held at 1. That described our own session, not the design:
+sign-off reads the kit's sequential libraries without the condition on the
+open gate's falling arc that disables its default arc, and times the
+registers behind every gate. The shift session now reads copies mended the
+same way (commit 162ba12) and fails if any clocked scan input is left
+without a hold path. Run again on run 13's database, it times 7,632
+buffers in shift mode, and it times sign-off's worst shift end,
+``u_gather.buffer[3].data[252]$_DFF_P_/SI``, at +12.9 ps on the flow's
+parasitics against sign-off's +12.4 ps. ``make hold-buffers-bad`` shows
+the session failing when the clock gates pass no clock. The classes
+and every figure above are unchanged, since each buffer already took its
+worst path over both modes and functional mode timed every scan link.
+

@@ -28,6 +28,20 @@ hold-buffers:
 	python3 scripts/hold_buffers.py $(HOLD_REPORT) --margin $(HOLD_MARGIN) --report $(HOLD_REPORT)/report.txt
 	cat $(HOLD_REPORT)/report.txt
 
+# The shift session must fail when the registers behind the clock gates get no clock, which the kit's own
+# libraries caused before the session read mended copies.
+HOLD_BAD = $(HOLD_REPORT)_bad
+.PHONY: hold-buffers-bad
+hold-buffers-bad:
+	rm -rf $(HOLD_BAD)
+	mkdir -p $(HOLD_BAD)
+	sed -f tests/cases/hold_shift_gates_disabled.sed constraints/sme_shift.sdc > $(HOLD_BAD)/shift.sdc
+	if DESIGN=$(HOLD_DESIGN) SPEF=$(HOLD_SPEF) SDC=$(HOLD_BAD)/shift.sdc MODE=shift HOLD_CELLS='$(HOLD_CELLS)' \
+	  OUT=$(HOLD_BAD) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/hold_buffers.tcl > $(HOLD_BAD)/shift.log 2>&1; then \
+	  echo "hold-buffers-bad: the shift session passed with every clock gate disabled"; exit 1; \
+	fi
+	grep 'scan inputs have no hold path in shift mode' $(HOLD_BAD)/shift.log
+
 # HOLD GAP
 # Sign-off's hold slack at FF against the flow's own estimate of it, per end, for the estimate of each repair: the
 # placement at the tree stage, the global routes, and the extracted wires that the ECO stage reads. The sessions

@@ -146,21 +146,20 @@ dict for {name _} $buffers {
 close $table
 
 # SCAN INPUTS TIMED
-# Every scan input of a clocked flop must have a hold path in either mode. Spare flops have their clock tied.
+# Every scan input but the spare flops' must have a hold path in either mode. The spares have their clock tied.
 set untimed_links {}
-set clocked_links 0
+set scan_links 0
 foreach cell [get_cells -filter "ref_name =~ SDF*"] {
-  set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-  if {![llength [get_property $clock_pin clocks]]} {
+  if {[string match spare_* [get_full_name $cell]]} {
     continue
   }
-  incr clocked_links
+  incr scan_links
   set slack [get_property [get_pins -of_objects $cell -filter "lib_pin_name == SI"] slack_min]
   if {![string is double -strict $slack] || abs($slack) > 1e6} {
     lappend untimed_links [get_full_name $cell]/SI
   }
 }
-puts "hold_buffers: [expr {$clocked_links - [llength $untimed_links]}] of $clocked_links scan inputs timed in $mode mode"
+puts "hold_buffers: [expr {$scan_links - [llength $untimed_links]}] of $scan_links scan inputs timed in $mode mode"
 if {[llength $untimed_links]} {
   puts stderr "hold_buffers: [llength $untimed_links] scan inputs have no hold path in $mode mode, such as\
     [lrange $untimed_links 0 2]"
