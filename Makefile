@@ -199,7 +199,7 @@ $(BUILD)/views/sme.lef: $(BUILD)/stamps/views
 	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    SME_VIEWS=$(@D) > $(@D)/views_$$corner.log; \
 	done
-	cp $(BUILD)/eco/sme.gds $(BUILD)/eco/sme.v $(@D)
+	cp $(BUILD)/eco/sme.gds $(BUILD)/eco/sme.v $(BUILD)/cts/scan_chains.f $(BUILD)/cts/scan_chains.tsv $(@D)
 	ls $(@D)/sme_ss.lib $(@D)/sme_ff.lib $(@D)/sme_ss.spef $(@D)/sme_ff.spef $(@D)/sme_func.sdc $(@D)/sme_shift.sdc $(@D)/sme.lef
 	$(MAKE) --no-print-directory check-views
 
