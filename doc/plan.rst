@@ -287,9 +287,10 @@ Clocks, resets and test
   and any flop. The rules for when each gate opens follow below.
 - SRAMs are enabled only on access.
 - Full scan: every flop but the reset synchronizer's is a scan flop, in
-  eight chains stitched after placement. Chain 0 holds the ``hclk`` flops,
-  chains 1 to 7 the ``clk`` flops, balanced. No chain ends on a
-  synchronizer's first stage.
+  eight chains. Chain 0 holds the ``hclk`` flops, chains 1 to 7 the ``clk``
+  flops, balanced. No chain ends on a synchronizer's first stage. The order
+  within the chains follows the clock tree (Clock tree, scan order and hold
+  repair).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -507,6 +508,129 @@ the repairs never see them. Every spare is named
 where the cluster is ``r<row>c<column>`` of the grid, so a query such as
 ``get_cells spare_*`` or ``spare_r03c01_*`` finds them. The placed-design
 check holds the cluster count, the mix, the ties and the spread.
+
+Clock tree, scan order and hold repair
+--------------------------------------
+
+The ``clk`` tree is built of LVT buffers with a skew bound of 40 ps and a
+slew aim of 60 ps at the register pins. The RTL's clock gates become LVT
+gates sized by their fanout, one gate level between the tree and any flop.
+Hold at FF then sets the number of hold cells, and three choices keep it
+low.
+
+Scan order
+~~~~~~~~~~
+
+A scan link needs no hold cell when its two flops hang on the same leaf
+of the tree, because the clock paths part only at that leaf and the derate
+then costs nothing. A link whose clock paths part three or more levels up
+is left about 11 ps of timed skew by the 5% derate, and needs a buffer. The
+chains are therefore stitched a second time once the tree is built, before
+its repair, by this rule:
+
+- The tree is walked depth first from the port, so the flops of one leaf
+  (a tree buffer or a clock gate) are consecutive and the leaves under one
+  parent follow each other.
+- At every cell, the nearest of its own flops and of its subtrees comes
+  next, measured from the last flop taken, and a leaf's flops are taken
+  nearest first. The ``hclk`` walk starts at ``scan_in[0]``, the ``clk``
+  walk at ``scan_in[1]``.
+- The ``clk`` walk is cut into chains 1 to 7, whose lengths differ by one
+  flop at most.
+- A chain that would end on a synchronizer's first stage ends instead on
+  the nearest flop before it, in a step of its own.
+- Spare flops (clock tied) and the reset synchronizer stay off the chains.
+
+Each chain keeps its scan ports and their buffers and the AND with
+``scan_en`` in front of ``scan_out``. The tree stage writes the order
+(``scan_chains.tsv``) and each chain's length and inversion
+(``scan_chains.f``), and these are what the tester receives. On the
+placement of release 1.0 the rule gives 372 leaf changes along the chains,
+against 6,528 for the order stitched after placement (run 16).
+
+SRAM clocks
+~~~~~~~~~~~
+
+The tree builder never sees the six macros: given them in run 03 it put all
+eight register-file clock pins on one leaf, with a 449 ps slew. Each macro
+gets an LVT ``BUFx12f`` of its own beside its clock pins, fed from the net
+two buffers above the nearest leaf of ungated ``clk`` registers. The macros
+then lead the mean register arrival at FF as follows (run 19):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Lead at FF, ps
+     - Lead at SS, ps
+   * - accumulator register files (8 clock pins)
+     - 5.6 to 10.2
+     - 15.3 to 19.7
+   * - staging bank 0, bank 1
+     - 16.5, 32.9
+     - 23.8, 54.7
+
+In release 1.0 the feed was one level lower and the register files were
+clocked 7.4 to 12.0 ps after their registers at FF. Their 50 ps hold time
+needed a lead of about 13 ps at the median input. The accumulator loop
+keeps its setup slack at SS: 464.5 ps on the address, 387.0 ps on the
+write data and 573.0 ps on the read data (run 19).
+
+Hold repair
+~~~~~~~~~~~
+
+The flow repairs hold three times: after the tree on placement estimates,
+after global routing on its route estimates, and in the ECO stage on the
+extracted wires. Each repair works to a margin above the 10 ps uncertainty,
+and the margin must cover the worst amount by which sign-off finds an end
+worse than the repair's own estimate. ``make hold-gap`` measures that gap
+at FF on every hold end of a signed-off block. A scan input is timed by the
+flow in ``func`` with ``scan_en`` free and by sign-off in ``shift``, so the
+flow's estimate is paired with sign-off's ``shift`` slack. Only ends whose
+estimate lies below 40 ps count, since the others carry no buffer for
+their margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Worst gap, release 1.0 (run 13), ps
+     - Worst gap, run 19, ps
+     - Margin, ps
+   * - placement, after the tree
+     - -19.3
+     - -24.3
+     - 13
+   * - global routes
+     - -10.4
+     - -10.0
+     - 13
+   * - extracted wires, ECO
+     - -5.3
+     - -4.2
+     - 8
+
+The margin is the worst gap plus an allowance of 2 ps for the change in
+wire and load when a repair adds a buffer, rounded up: 10.4 + 2 gives
+13 ps for the global-route repair, and 5.3 + 2 gives 8 ps for the ECO,
+which counts every end below 8 ps as failing and repairs it to 8 ps. The
+repair after the tree uses the same 13 ps, below its own gap. Its worst
+ends are port paths on long input wires (``rf_rd_data[19]`` in release
+1.0, a chain's first scan input in run 19), which the placement estimate
+rates too well, and every end is timed again and repaired to 13 ps after
+global routing. By the medians of the hold-buffer record, a margin of
+22 ps there would put a buffer on most scan links within one leaf, which
+need 42 ps of data delay and have about 39 ps. In release 1.0 both repairs worked to
+15 ps and the ECO only below 0 ps.
+
+Hold repair after the tree comes after setup repair and keeps a setup
+guard of 60 ps: it puts no cell where the setup slack would fall below
+that. A hold cell then goes on the branch of the load that needs it, not in
+front of a gate that also drives a critical path. In release 1.0, two hold
+buffers (91 ps at SS) sat between ``u_accum.a3_value[81]`` and the inverter
+that drives both the worst setup path (to ``a3_value[94]``) and the
+``a4_value[81]`` register and the register files' write data, which were
+the loads that needed them.
 
 Sizes
 -----
