@@ -9,16 +9,16 @@ sme,bench_issue_interval_cycles,8
 sme,bench_macs_per_cycle,32
 sme,bench_stall_credit_cycles,0
 sme,bench_writeback_interval_cycles,8
-sme,cell_area_um2,6658.77
+sme,cell_area_um2,6217.47
 sme,core_area_um2,18501.3
 sme,die_area_um2,19106.1
 sme,excepted_endpoints,1400
 sme,exceptions,13
-sme,hold_slack_ns,0.012433
+sme,hold_slack_ns,0.012428
 sme,max_delays_ns,3.4375
 sme,period_ns,0.9375
-sme,power_mw,63.798
-sme,setup_slack_ns,0.028872
+sme,power_mw,63.4549
+sme,setup_slack_ns,0.064737
 sme,synth_cells,28552
 sme,timed_endpoints,43478
-sme,wire_length_um,226207
+sme,wire_length_um,230536
