@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Run 15 is the release run of commit c7c458e, tagged ``v1.0``. We cloned
+Run 15 is the release run of commit c7c458e. We cloned
 the repository afresh beside the shared folder, linked ``build/`` to an
 empty folder, and ran ``make signoff`` once and then
 ``signoff run signoff/sme.toml --release``.

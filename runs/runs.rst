@@ -7,7 +7,7 @@ SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
 figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
-writes runs/signoff.csv with ``--record``; it holds the figures of run 13.
+writes runs/signoff.csv with ``--record``; it holds the figures of run 20.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +148,7 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 13.
      - n/a
      - 597 (hold buffers)
    * - ``15_release_1_0``
-     - c7c458e (``v1.0``)
+     - c7c458e
      - sign-off, PASS, and ``--release`` PASS, from a fresh clone
      - +28.9 (sign-off)
      - 0
@@ -156,3 +156,48 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 13.
      - 10, then 1 after repair (free tracks)
      - 0
      - 6,659
+   * - ``16_hold_recovery`` (run 16)
+     - 975befa
+     - eco, from run 13's placement
+     - +34.7 (flow)
+     - 0
+     - +14.3 (flow); 2,544 hold buffers
+     - 28, then 58 after repair (free tracks)
+     - 0
+     - not recorded
+   * - ``16_hold_recovery`` (run 17)
+     - 0e1b1dd
+     - eco, from run 13's placement
+     - +47.1 (flow)
+     - 0
+     - +14.3 (flow); 2,026 hold buffers
+     - 26, then 37 after repair (free tracks)
+     - 0
+     - not recorded
+   * - ``16_hold_recovery`` (run 18)
+     - 80742ba
+     - eco, from run 13's placement
+     - +58.1 (flow)
+     - 0
+     - +13.2 (flow); 2,119 hold buffers
+     - 20, then 5 after repair (free tracks)
+     - 0
+     - not recorded
+   * - ``16_hold_recovery`` (run 19)
+     - 650f128
+     - sign-off, all but ``record`` passed
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - 18, then 9 after repair (free tracks)
+     - 0
+     - 6,217
+   * - ``16_hold_recovery`` (run 21)
+     - not committed
+     - eco; not kept
+     - +64.5 (flow)
+     - 0
+     - +9.9 (flow); 1,805 hold buffers
+     - 7, then 260 after repair (free tracks)
+     - 0
+     - not recorded
