@@ -7,8 +7,9 @@ recomputed. Each finding below came with a failing case, and the plan was
 corrected for every one. A second review of the plan, after the first
 sign-off, gave R13 to R15. A reading of the signed-off block's documents,
 constraints, flow scripts, run records and layout picture ahead of release
-1.0 gave R16 to R21. The table keeps the result with the test or run that
-covers each fix. Bench runs
+1.0 gave R16 to R21. A reading of release 1.0 for the hold-buffer recovery
+gave B1 to B3, and a review of the recovery plan C1 to C5. The table keeps
+the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
 
@@ -284,3 +285,86 @@ that part of the fix is still without a test.
        chip's clock control, with that consequence.
      - Integration notes, Clock ratio; bench ``test=handshake`` at 7.5 ns.
      - Passes
+   * - B1
+     - The hold-buffer record said that shift mode times only 48 buffers,
+       yet sign-off's shift reports time the registers behind every clock
+       gate. Our shift session read the kit's libraries, whose open-gate arc
+       condition passes no rising edge.
+     - Medium
+     - The shift session reads the sequential libraries without that
+       condition, as sign-off does, and fails when a scan input other than
+       a spare's has no hold path. The record is corrected.
+     - ``make hold-buffers`` (every one of 10,322 scan inputs timed in both
+       modes); ``make hold-buffers-bad`` (fails with every clock gate
+       disabled, on ``tests/cases/hold_shift_gates_disabled.sed``).
+     - Passes (run 20)
+   * - B2
+     - The README named release 1.0 by a tag that the repository does not
+       hold.
+     - Low
+     - The README has a release table by commit, run record and verdict,
+       and names no tag.
+     - README, Releases.
+     - Passes
+   * - B3
+     - Sign-off's DRC runs on 41 of the die's 204 windows, and the mutant
+       draws of seeds 2 and 3 were not rerun on the release 1.0 clone.
+     - Low
+     - At release 1.1, ``signoff run signoff/sme.toml --only drc,mutants
+       --seed N`` for seeds 2 to 5, each with its own output folder.
+     - The release record.
+     - See the release record
+   * - C1
+     - After a restitch at the tree stage, the chain rules and the
+       hand-off order still come from the placement stage, so both judge
+       chains that no longer exist, and the shift run passes a dropped flop.
+     - High
+     - The tree stage writes ``scan_chains.tsv`` and ``scan_chains.f``,
+       kept with the stage and in the views. The chain rules run on the
+       final netlist and compare it with the handed-off order, and the
+       shift run takes its lengths and inversions from the handed-off file.
+     - ``make scan-chains`` and ``make scan-shift`` in ``make checks``, the
+       chain rules in CI; ``make scan-chains-bad`` and ``make
+       scan-shift-bad`` fail on a swapped, a shortened and an inverted
+       table (``tests/cases/scan_order_*.sed``).
+     - Passes: 9 of 9 and 10 of 10 (run 20)
+   * - C2
+     - With a smaller repair margin, an end that routing leaves at +2 ps is
+       not repaired by the ECO, which repaired only below 0 ps, and a
+       flow-to-sign-off gap of -5.8 ps fails it.
+     - High
+     - The ECO counts every end below ``SME_ECO_HOLD_MARGIN`` = 8 ps and
+       repairs it to 8 ps, from the worst post-route gap of 5.3 ps plus an
+       allowance of 2 ps (specification, Hold repair).
+     - Sign-off hold at FF in both modes.
+     - Passes: +12.4 ps in func and shift (run 20)
+   * - C3
+     - Comparing the flow's func with sign-off's func drops every scan
+       input, which the flow times in func with ``scan_en`` free and
+       sign-off in shift.
+     - Medium
+     - ``make hold-gap`` pairs each scan input's flow estimate with
+       sign-off's shift slack, after B1.
+     - The margin table of the specification (Hold repair), from runs 13
+       and 19; ``make hold-gap-bad`` stops on a cut sign-off table and a
+       missing mode.
+     - Passes
+   * - C4
+     - A skew target for the macro sinks would invite the tree builder to
+       put the macros on one leaf again, as in run 03.
+     - Medium
+     - The tree script feeds each macro's own clock buffer from a level
+       higher, and the specification states the lead at FF.
+     - ``make sram-timing``: setup at SS of the register files' address,
+       write data and read data before and after (runs 13 and 19).
+     - Passes: +464.5, +387.0 and +573.0 ps (run 19)
+   * - C5
+     - The plan named run 10's worst path. Run 13's worst path,
+       ``a3_value[81]`` to ``a3_value[94]``, carried two hold buffers that
+       served other loads of the same inverter.
+     - Medium
+     - Hold repair after the tree runs after setup repair with a setup
+       guard of 60 ps, so hold cells go on the branch of the load that needs
+       them.
+     - The worst setup path at SS in the run record (Hold-buffer recovery).
+     - Passes: setup at SS +64.7 ps, above run 10's +48.8 ps (run 20)

@@ -33,6 +33,9 @@ database and then checks that they describe the same block
        arrival there in ps, at that corner.
    * - ``sme.v``
      - Final netlist, with scan.
+   * - ``scan_chains.tsv``, ``scan_chains.f``
+     - The order of the eight scan chains, and each chain's length and
+       inversion, as the tester shifts them.
    * - ``sme_ss.spef``, ``sme_ff.spef``
      - Extracted parasitics.
    * - ``sme_func.sdc``, ``sme_shift.sdc``
@@ -75,7 +78,7 @@ leaves the gated registers of ``shift`` untimed. The check reads the
 sequential libraries with that arc condition removed, as sign-off does, and
 a chip-level session in shift mode needs the same.
 
-On the database of run 13 (commit 7d05ef3), against that run's whole
+On the database of run 20 (commit a3dd043), against that run's whole
 sign-off:
 
 .. list-table::
@@ -85,30 +88,31 @@ sign-off:
      - Setup (ps), written / sign-off
      - Hold (ps), written / sign-off
    * - ``func`` SS
-     - 23.1 / 28.9
-     - 36.7 / 36.2
+     - 59.4 / 64.7
+     - 32.5 / 32.2
    * - ``func`` TT
-     - 184.4 / 187.3
-     - 24.2 / 23.6
+     - 204.6 / 203.5
+     - 19.9 / 19.7
    * - ``func`` FF
-     - 246.8 / 248.4
+     - 262.0 / 260.8
      - 12.9 / 12.4
    * - ``shift`` SS
-     - 1806.1 / 1815.3
-     - 36.7 / 36.2
+     - 1791.4 / 1804.0
+     - 32.5 / 32.2
    * - ``shift`` TT
-     - 2034.0 / 2039.8
-     - 24.2 / 23.6
+     - 2025.4 / 2032.7
+     - 19.9 / 19.7
    * - ``shift`` FF
-     - 2159.6 / 2163.5
+     - 2153.2 / 2158.4
      - 12.9 / 12.4
 
 Output setup, output hold, recovery and removal agree as closely. The
-largest difference is 12.6 ps, on output setup in ``shift`` at SS, and
-12.4 ps in ``func``. The
+largest difference is 12.6 ps, on setup in ``shift`` at SS, and 6.0 ps in
+``func``. The
 differences come from the parasitics. Sign-off extracts its own with other
-via resistances, and on its SS parasitics the written ``func`` file gives
-its setup and hold slack exactly (28.9 and 36.2 ps).
+via resistances. On run 13's database, read with sign-off's SS parasitics,
+the written ``func`` file gave sign-off's setup and hold slack exactly
+(28.9 and 36.2 ps); that comparison was not repeated on run 20.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -133,16 +137,16 @@ give it at the register that the written constraints refer to:
      - SS, early to late (ps)
      - FF, early to late (ps)
    * - ``clk``
-     - 175.2 to 207.3
-     - 108.0 to 126.5
+     - 176.3 to 208.3
+     - 106.2 to 124.4
    * - ``hclk``
-     - 74.2 to 87.4
-     - 44.7 to 52.0
+     - 73.2 to 84.9
+     - 43.4 to 49.9
 
-The driver and load that sign-off assumes at the ports (Clocks and port
-timing) are not in the models. The driver on ``clk`` adds about 10 ps, so
-sign-off's mean ``clk`` insertion on the same database is 201.1 ps at SS,
-against 191.3 ps midway at the reference register here.
+These are run 20's. The driver and load that sign-off assumes at the ports
+(Clocks and port timing) are not in the models. The driver on ``clk`` adds
+about 10 ps, so sign-off's mean ``clk`` insertion on the same database is
+202.3 ps at SS, against 192.3 ps midway at the reference register here.
 
 Agreement check
 ~~~~~~~~~~~~~~~
@@ -174,7 +178,7 @@ where it captures, as the timer does. Tables are read at zero transition
 and at the port's load. The input setup margins are therefore larger than
 the slack of the same ports in sign-off's timing by the delay of the input
 driver that sign-off adds, 12 to 19 ps at SS on the three tightest inputs.
-The worst margins per interface on the database of run 13:
+The worst margins per interface on the database of run 20:
 
 .. list-table::
    :header-rows: 1
@@ -183,29 +187,29 @@ The worst margins per interface on the database of run 13:
      - Setup margin (ps)
      - Hold margin (ps)
    * - ``rf_rd_data``, ``rf_rd_gnt``
-     - 95.7 (``rf_rd_gnt``)
-     - 12.4 (``rf_rd_gnt``)
+     - 113.2 (``rf_rd_gnt``)
+     - 16.5 (``rf_rd_gnt``)
    * - ``rf_wr_ready``
-     - 73.9
-     - 21.7
+     - 91.3
+     - 18.5
    * - ``disp_valid``, ``disp_instr``
-     - 79.0 (``disp_valid``)
-     - 18.9 (``disp_valid``)
+     - 118.1 (``disp_valid``)
+     - 20.2 (``disp_valid``)
    * - ``ahb_*`` inputs
-     - 772.9
-     - 14.6
+     - 804.8
+     - 12.7
    * - ``rf_rd_req``, ``rf_rd_addr``
-     - 182.1
-     - 55.4
+     - 271.7
+     - 64.5
    * - ``rf_wr_*`` outputs
-     - 242.9
-     - 44.5
+     - 273.4
+     - 47.1
    * - ``disp_ready``, ``disp_idle``
-     - 134.6
-     - 59.8
+     - 258.4
+     - 66.8
    * - ``ahb_*`` outputs
-     - 923.7
-     - 48.1
+     - 966.0
+     - 50.8
 
 ``make check-views-bad`` runs the check on a small block in ``tests/cases``
 whose views disagree (an output turned around and a bus bit missing in the
@@ -240,8 +244,8 @@ Clocks and port timing
 ----------------------
 
 ``clk`` (937.5 ps) and ``hclk`` (2.5 ns) are asynchronous. Inside the block
-the ``clk`` tree has a mean insertion delay of 201 ps at SS and a skew of
-37 ps; the ``hclk`` tree 89 ps (sign-off, run 13). The register file and the
+the ``clk`` tree has a mean insertion delay of 202 ps at SS and a skew of
+38 ps; the ``hclk`` tree 90 ps (sign-off, run 20). The register file and the
 dispatcher are expected to launch from trees of similar depth.
 
 Port budgets count from the mean clock arrival at the block's registers.
@@ -295,21 +299,21 @@ Power
 -----
 
 At the workload of the testbench (independent R = 8 instructions at full
-rate) the block draws 63.8 mW at TT (run 13), of which 47.6 mW is the SRAM
+rate) the block draws 63.45 mW at TT (run 20), of which 47.57 mW is the SRAM
 macros' Liberty power plus the 2.5 mW per register file and 4 mW per
 staging SRAM that the specification sets for IR analysis. These SRAM
 figures are estimates. The static drop inside the block is 1.41% on VDD and
-1.27% on VSS, fed from its M9 straps. The chip's own drop down to those
+1.21% on VSS, fed from its M9 straps. The chip's own drop down to those
 straps adds to this, and the two together must stay within the chip's
 budget.
 
 Hold buffers
 ~~~~~~~~~~~~
 
-7,634 of the block's 39,098 placed cells are hold buffers (597 um2, 3.2% of
-the core), and they draw 1.08 mW of each instance's power in the workload,
-34.5 mW over the 32 instances. By the end they serve (``make
-hold-buffers``, run 13):
+1,972 of the block's 33,474 placed cells are hold buffers (160 um2, 0.87%
+of the core), and they draw 626 uW of each instance's power in the
+workload, 20.0 mW over the 32 instances. Release 1.0 had 7,634 (597 um2,
+34.5 mW over 32). By the end they serve (``make hold-buffers``, run 20):
 
 .. list-table::
    :header-rows: 1
@@ -317,31 +321,54 @@ hold-buffers``, run 13):
    * - End
      - Buffers
      - Power per instance (uW)
-   * - Scan link, scan inputs only
-     - 5,178
-     - 268
-   * - Scan link, also driving logic
-     - 140
-     - 28
+   * - Scan link
+     - 70
+     - 7
    * - Functional ``clk`` path
-     - 427
-     - 66
+     - 490
+     - 61
    * - SRAM input (estimate)
-     - 896
-     - 329
+     - 317
+     - 147
    * - Port
-     - 993
-     - 388
+     - 1,095
+     - 411
 
-The scan-link buffers switch with their flops' outputs in functional mode,
-9.5 mW over the 32 instances. They come from the 5% derate on the clock
-paths that two neighbours in a chain do not share, since the chains are
-stitched before the tree is built. The port buffers are there because the
-port budgets allow a minimum input delay of 0 ps from the mean clock
-arrival. A minimum delay from the register file's and the dispatcher's
-clock-to-output, agreed between the blocks, would remove most of them. The
-run record (Hold buffers by the end they serve) gives the figures behind
-each class, and the recovery is planned for the next release.
+The scan chains follow the clock tree, and the SRAMs are clocked ahead of
+their registers (SME specification, Clock tree, scan order and hold
+repair). The port buffers remain, because the port budgets allow a minimum
+input delay of 0 ps from the mean clock arrival, and they are now the
+largest class. A minimum input delay agreed with the register file and
+the dispatcher would remove them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Minimum input delay
+     - Port buffers saved
+     - Power saved per instance / over 32
+   * - 20 ps
+     - 127
+     - 51 uW / 1.6 mW
+   * - 30 ps
+     - 573
+     - 242 uW / 7.8 mW
+   * - 40 ps
+     - 786
+     - 348 uW / 11.1 mW
+   * - 48.4 ps
+     - 1,031
+     - 389 uW / 12.5 mW
+   * - 61.4 ps
+     - 1,095
+     - 411 uW / 13.2 mW
+
+A path loses its buffers when its hold slack without them, plus the delay,
+reaches the 13 ps repair target (``make hold-gap-ports``, on run 20's
+report). At 48.4 ps no port path misses hold without buffers. The delay
+that removes every buffer differs by port: 55.8 ps on ``rf_rd_data``,
+61.4 ps on ``disp_instr``, 27.0 ps on ``ahb_*``. These figures are for
+information; the budgets of the specification are unchanged.
 
 Test
 ----
@@ -351,7 +378,9 @@ Chain 0 holds the 85 ``hclk`` flops, chains 1 to 7 the ``clk`` flops, 1,462
 or 1,463 each. In shift mode both clocks run at 100 MHz with ``scan_en`` and
 ``test_mode`` at 1. The chains use scan flops with an inverted output, so
 each chain inverts its data an odd or even number of times; the flow writes
-the order and parity of each chain to ``build/place/scan_chains.tsv``.
+the order of each chain to ``scan_chains.tsv`` and its length and parity to
+``scan_chains.f`` in the views folder. The chains are stitched again on the
+built clock tree, so only this order, from the tree stage, is valid.
 ``scan_out`` is held at 0 while ``scan_en`` is 0.
 
 Spare cells

@@ -11,101 +11,113 @@ an AHB-Lite slave on a 400 MHz fabric clock. The block is built flat in ASAP7 at
 
 ![Routed SME](doc/sme_layout.png)
 
+## Releases
+
+| Version | Commit | Release run | Verdict |
+|---|---|---|---|
+| 1.0 | c7c458e | run 15, `runs/15_release_1_0.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
+| 1.1 | not yet released | run 22, pending | signed off in run 20 (SIGNOFF PASS); release run pending |
+
+Release 1.1 recovers hold buffers with the RTL unchanged: 1,972 instead of
+7,634. Its figures below come from run 20, the whole sign-off with
+`--record` (`runs/20_signoff_record.rst`). Release 1.0's figures are those of runs 13 and 15. Figures that rest
+on the SRAM macros are estimates: the kit's macros have one typical Liberty
+view, taken at every corner with a 10% derate.
+
 ## Targets and results
 
-Release 1.0 is signed off. It is commit c7c458e, tagged `v1.0`. The release
-run (run 15, `runs/15_release_1_0.rst`) rebuilt it from a fresh clone with
-`make signoff`, which gave SIGNOFF PASS and passed every own check, and then
-`signoff run signoff/sme.toml --release` gave SIGNOFF PASS with nothing
-open. Its figures equal those of run 13, the whole sign-off with `--record`
-on commit 7d05ef3 (`runs/13_spares_and_views.rst`), from which the table
-below is taken. Figures that rest on the SRAM macros are estimates: the
-kit's macros have one typical Liberty view, taken at every corner with a
-10% derate.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at SS (func) | 937.5 ps, slack >= 0 | +28.9 ps | sign-off `slack` |
-| Core clock, setup at TT and FF (func) | slack >= 0 | +187.3 ps, +248.4 ps | sign-off `slack` |
-| Hold at FF (func and shift) | slack >= 0 | +12.4 ps (SS +36.2 ps) | sign-off `slack` |
-| Shift mode, setup at SS and FF | 10 ns, slack >= 0 | +1.82 ns, +2.16 ns | sign-off `slack` |
-| Fabric clock, setup and hold | 2.5 ns | met | sign-off `slack` |
-| Clock insertion delay, SS | <= 350 ps | 201.1 ps mean (sign-off); 225.9 ps latest (own script) | `make clock-tree` |
-| Clock skew, SS | <= 80 ps | 37.0 ps (sign-off); 40.5 ps spread of late arrivals (own script) | `make clock-tree` |
-| Vt mix at sign-off | SLVT <= 28%, RVT >= 35% of cells | SLVT 0.69%, LVT 4.92%, RVT 94.39% | `make vt-mix` |
-| Vt mix at first closure (run 07) | as above | SLVT 1.29%, RVT 93.19% | `make vt-mix` |
-| TT leakage at sign-off | report | 12.38 uW cells, 773.4 uW SRAMs (estimate) | `make leakage-tt` |
-| TT leakage at first closure (run 07) | report | 15.15 uW cells, 773.4 uW SRAMs (estimate) | `make leakage-tt` |
-| Static IR drop per rail | <= 3% | 1.41% VDD, 1.27% VSS | sign-off `ir` |
-| Issue interval, independent R = 8 | <= 8.0 cycles | 8.0 | bench `test=workload` |
-| MACs per cycle | 32 at 4 channels | 32.0 | bench `test=workload` |
-| Dependent chains, R = 4 and R = 5 | one every R cycles | 4.0 and 5.0 | bench `test=chains` |
-| DRC, LVS | no error beyond a stock block's | 0, pass | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100%, 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Placed cells | about 48,000 planned | 38,630 without spares, 39,098 with 468 spares; 7,634 hold buffers | sign-off `placement` |
-| Utilization | 54% at the start | 53.7% at floorplan, 55.5% placed, 59.3% routed | `make check-floorplan`, sign-off `placement` |
-| Die | at most 19,110 um2, 1.5 : 1 | 112.86 x 169.29 um, 19,106 um2 | sign-off `goals` |
-| Power at TT, workload | report | 63.8 mW, of which 47.6 mW SRAMs (estimate) | sign-off `power` |
-| Global routing | no overflow short of tracks | 10 tracks, then 1 after repair, all on free tracks; 0 router violations | flow logs, sign-off `routing` |
+| Target | Limit | Release 1.1 (run 20) | Release 1.0 (run 13) | Source |
+|---|---|---|---|---|
+| Core clock, setup at SS (func) | 937.5 ps, slack >= 0 | +64.7 ps | +28.9 ps | sign-off `slack` |
+| Core clock, setup at TT and FF (func) | slack >= 0 | +203.5 ps, +260.8 ps | +187.3 ps, +248.4 ps | sign-off `slack` |
+| Hold at FF (func and shift) | slack >= 0 | +12.4 ps (SS +32.2 ps) | +12.4 ps (SS +36.2 ps) | sign-off `slack` |
+| Shift mode, setup at SS and FF | 10 ns, slack >= 0 | +1.80 ns, +2.16 ns | +1.82 ns, +2.16 ns | sign-off `slack` |
+| Fabric clock, setup and hold | 2.5 ns | met | met | sign-off `slack` |
+| Clock insertion delay, SS | <= 350 ps | 202.3 ps mean; 225.6 ps latest (own script) | 201.1 ps; 225.9 ps | sign-off, `make clock-tree` |
+| Clock skew, SS | <= 80 ps | 38.0 ps; 40.5 ps spread (own script) | 37.0 ps; 40.5 ps | sign-off, `make clock-tree` |
+| Hold buffers | at most 2,500 (release 1.1) | 1,972: 160 um2, 626 uW per instance, 20.0 mW over 32 | 7,634: 597 um2, 1,080 uW, 34.5 mW | `make hold-buffers` |
+| Vt mix at sign-off | SLVT <= 28%, RVT >= 35% of cells | SLVT 2.54%, LVT 6.06%, RVT 91.39% | SLVT 0.69%, RVT 94.39% | `make vt-mix` |
+| Vt mix at first closure (run 07) | as above | SLVT 1.29%, RVT 93.19% | same | `make vt-mix` |
+| TT leakage | report | 19.96 uW cells, 773.4 uW SRAMs (estimate) | 12.38 uW, 773.4 uW | `make leakage-tt` |
+| TT leakage at first closure (run 07) | report | 15.15 uW cells | same | `make leakage-tt` |
+| Static IR drop per rail | <= 3% | 1.41% VDD, 1.21% VSS | 1.41% VDD, 1.27% VSS | sign-off `ir` |
+| Issue interval, independent R = 8 | <= 8.0 cycles | 8.0 | 8.0 | bench `test=workload` |
+| MACs per cycle | 32 at 4 channels | 32.0 | 32.0 | bench `test=workload` |
+| Dependent chains, R = 4 and R = 5 | one every R cycles | 4.0 and 5.0 | 4.0 and 5.0 | bench `test=chains` |
+| DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Placed cells | about 48,000 planned | 33,474 with 468 spares | 39,098 with 468 spares | sign-off `placement` |
+| Utilization | 54% at the start | 53.7% at floorplan, 55.5% placed, 56.9% routed | 53.7%, 55.5%, 59.3% | `make check-floorplan`, sign-off `placement` |
+| Die | at most 19,110 um2, 1.5 : 1 | 112.86 x 169.29 um, 19,106 um2 | same | sign-off `goals` |
+| Power at TT, workload | report | 63.45 mW, of which 47.57 mW SRAMs (estimate) | 63.80 mW | sign-off `power` |
+| Global routing | no overflow short of tracks | 18 tracks, 9 after repair, all on free tracks; 0 router violations | 10, then 1 | flow logs, sign-off `routing` |
 
 ## State
 
-Release 1.0 is commit c7c458e, tagged `v1.0`, and its figures come from runs
-13 and 15, which agree in every figure. On a fresh clone of the tag,
-`make signoff` passed (SIGNOFF PASS, 30 passed; own checks, written
-constraints and hold-buffer report all passed) in 37 minutes,
-`signoff run signoff/sme.toml --release` passed in 20 minutes, and `make ci`
-passed 5 of 5 steps. The commits after the tag add only the release run's record.
-`signoff/pending` is empty.
+Release 1.1 was signed off in run 20 on the flow of commit a3dd043: the
+whole sign-off with `--record` gave SIGNOFF PASS (29 passed), and every own
+check, `make check-views-sdc` and `make hold-buffers` passed on the same
+database. The release run from a fresh clone is pending.
+`signoff/pending` is empty: the target of at most 2,500 hold buffers is
+met, and no locked limit misstates the requirements.
 
-Release 1.0 contains the block as signed off in run 10, with these changes
-since run 10:
+Release 1.1 changes the flow only. Since release 1.0:
 
-- 468 spare cells in 36 clusters on a 20 um grid, for metal-only fixes
-  (specification, Spare cells). They are not counted in the planned size.
-- The hand-off views now hold each mode's constraints as the timer wrote
-  them on the final database, with no `source` or branch, and two own checks
-  hold the views to each other, to the port budgets and to sign-off's slack
-  (`make check-views`, `make check-views-sdc`).
-- Every hold buffer is classed by the end it serves, with the figures that a
-  recovery needs (`make hold-buffers`, `runs/14_hold_buffers.rst`).
-- Every mutant survivor of the default draw and of seeds 2 and 3 now fails a
-  test: the handshake run covers the slowest allowed core clock, and a
-  white-box check (`make whitebox`) holds the clock gates and the macros'
-  memory map to the specification. Sign-off's `faults` check plants each.
-- The integration notes state the clock ratio as a requirement on the chip's
-  clock control.
+- The scan chains are stitched again on the built clock tree, with the
+  flops of one leaf consecutive, so 372 links cross leaves instead of
+  6,528. The chain rules and the scan shift run check the final netlist
+  against the order handed to the tester, which the views now carry
+  (`make scan-chains`, `make scan-shift`).
+- Each SRAM's clock buffer is fed a tree level higher, so the register
+  files are clocked 5.6 to 10.2 ps ahead of their registers at FF.
+- Hold repair after the tree comes after setup repair and keeps a setup
+  guard of 60 ps, which took the two hold buffers off the worst setup path
+  of release 1.0.
+- The hold margins come from the measured gap between the flow's estimates
+  and sign-off (`make hold-gap`): 13 ps in the repairs after the tree and
+  global routing, 8 ps in the ECO, which now counts and repairs every end
+  below it.
+- The hold-buffer report times shift mode as sign-off does, through the
+  open clock gates, and its record is corrected.
 
-The RTL did not change. The setup slack at SS fell from +48.8 ps to
-+28.9 ps with the spares, because the repair put two hold buffers on the
-output of the worst path's start flop. Review findings R16 to R21 in
-`doc/design_review.rst` give the test or run of each change.
+The specification (Clock tree, scan order and hold repair) derives the
+order rule, the SRAM clock lead and the margins. Review findings B1 to B3
+and C1 to C5 in `doc/design_review.rst` give the test or run of each change.
 
 Open, and known:
 
 - The planned size of 48,000 placed cells was not reached. With `CHANNELS`
-  at its largest value of 4 the block places 38,630 cells without spares, so
-  the planned size is corrected to about 39,000 rather than padded.
-- 7,634 of the placed cells are hold buffers, 5,318 of them on scan links.
-  They take 3.2% of the core, which is most of the rise from 55.5% placed
-  to 59.3% routed, and draw 1.08 mW of each instance's power in the
-  workload. The design stays as it is for 1.0, and the recovery is planned
-  for the next release from `runs/14_hold_buffers.rst`.
-- Sign-off's `mutants` check still counts six survivors, because it runs only
-  the main testbench, which cannot see inside the block. Each of them fails
-  `make whitebox`, and sign-off's `faults` check shows that.
-- The register handshake needs the core clock at no less than a third of the
-  fabric clock's rate; below it, a one-cycle fabric reset can hang the slave.
-  The integration notes make this a requirement on the chip's clock control.
-- The SRAM macros are clocked at about the registers' mean, not early, and
-  896 hold buffers sit on their inputs against the 50 ps hold of their only,
-  typical view.
+  at its largest value of 4 the block places 33,006 cells besides its 468
+  spares, and the planned size is not padded.
+- Ports carry 1,095 of the 1,972 hold buffers, up from 993 in release 1.0;
+  the rise was not traced. They stay, because they come from the 0 ps
+  minimum input delay of the port budgets. The integration notes give what
+  a stated minimum input delay would save (Hold buffers).
+- Cell leakage at TT rose from 12.38 to 19.96 uW, and SLVT from 0.69% to
+  2.54% of the cells. The restitch alone gave 2.03% SLVT (run 16): the scan
+  wire between flops grew from 14.7 to 26.0 mm on the flops' only outputs.
+  Of the 851 SLVT cells, 421 are setup-repair buffers in the `scan_en`
+  tree, which the flow's functional session times against the 470 ps input
+  budget. Making that path false in the flow (run 21) moved the SLVT cells
+  into logic rather than removing them, and was not kept. The cost is
+  7.6 uW per instance, against 454 uW saved in hold buffers.
+- The repair after the tree works to 13 ps, less than the worst gap of its
+  placement estimate (-24.3 ps on a port path in run 19). Every end is
+  timed again and repaired to 13 ps after global routing, whose worst gap
+  is -10.0 ps.
+- Sign-off's `mutants` check still counts six survivors, because it runs
+  only the main testbench, which cannot see inside the block. Each of them
+  fails `make whitebox`, and sign-off's `faults` check shows that.
+- The register handshake needs the core clock at no less than a third of
+  the fabric clock's rate; below it, a one-cycle fabric reset can hang the
+  slave. The integration notes make this a requirement on the chip's clock
+  control.
 
 The RTL was frozen at commit 442a787. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message. One has been made since: commit f7f9e7a asserts the core reset on
-the clock (review finding R14).
+the clock (review finding R14). Release 1.1 changed no RTL.
 
 ## Building
 
@@ -116,14 +128,16 @@ equivalence tools (named in `tools/README.rst`), OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its placed-design check; equivalence of the placed netlist with the RTL; sign-off's early run on the placed DEF; the floorplan and scan check. Its last line counts the steps passed and failed. |
+| `make ci` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its placed-design check; equivalence of the placed netlist with the RTL; sign-off's early run on the placed DEF; the floorplan check; the flow to the final database and the chain rules on its netlist. Its last line counts the steps passed and failed. |
 | `make` | Every stage from synthesis to the hand-off views (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`) under `build/`, ending with `make check-views`. A stage is redone when its inputs' content changes. |
 | `make signoff` | The views, then the whole sign-off run, the project's own checks (`make checks`, the white-box check among them), `make check-views-sdc` and `make hold-buffers`. |
 | `make picture` | Draws `doc/sme_layout.png` from the signed-off layout. |
+| `make hold-buffers`, `make hold-gap`, `make sram-timing` | Reports on the routed block: hold buffers by the end they serve, the gap between the flow's hold estimates and sign-off's, and the SRAM paths with each macro clock's lead. |
 
 The hand-off views land in `build/views`: GDS, LEF, Liberty at SS and FF
 with each corner's clock arrival at the reference register, netlist, SPEF at
-SS and FF, and the constraints of each mode as sign-off reads them.
+SS and FF, the constraints of each mode as sign-off reads them, and the scan
+chain order.
 `doc/integration.rst` describes them.
 
 ## Documents
