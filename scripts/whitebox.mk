@@ -1,5 +1,6 @@
-# WHITE-BOX CLOCK GATING AND MEMORY MAP
-# The bench reads the macro models' contents and binds a monitor into every clock gate, so it runs on the RTL alone.
+# WHITE-BOX CLOCK GATING, MEMORY MAP AND COUNTERS
+# The bench reads the macro models' contents, presets the counters and binds a monitor into every clock gate, so it runs
+# on the RTL alone.
 WHITEBOX_SOURCES = $(SIM_CELLS)/asap7_R.v $(RTL_FILES) $(MACRO_MODELS) model/sme_model.sv tests/whitebox_tb.sv
 
 .PHONY: whitebox

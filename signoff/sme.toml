@@ -103,8 +103,8 @@ fails = "bench:run/test=handshake"
 
 # MUTANT SURVIVORS
 # Mutants that the sign-off draws left standing. The register request raised early shows only at the slowest core
-# clock, which the handshake run now includes. The others cannot be seen at the ports, so the white-box check of the
-# clock gates and the macro layout must fail on each.
+# clock, which the handshake run now includes. The others cannot be seen at the ports, or only after 65,536 events of
+# one counter, so the white-box check of the clock gates, the macro layout and the counters must fail on each.
 [[fault]]
 patch = "tests/cases/mutant_reg_req_early.patch"
 fails = "bench:run/test=handshake"
@@ -138,6 +138,21 @@ says = "tile rows not at their stated place"
 patch = "tests/cases/mutant_accum_row_bit0.patch"
 command = "make whitebox"
 says = "accumulator rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_word_gate_open.patch"
+command = "make whitebox"
+says = "open while its unit is idle"
+
+[[fault]]
+patch = "tests/cases/mutant_credit_count_carry.patch"
+command = "make whitebox"
+says = "counters off their event count"
+
+[[fault]]
+patch = "tests/cases/mutant_credit_count_bit8.patch"
+command = "make whitebox"
+says = "counters off their event count"
 
 # POWER
 [power]

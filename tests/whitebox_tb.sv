@@ -1,4 +1,4 @@
-// White-box check of the clock gates and of where each tile and accumulator row lies in its macro.
+// White-box check of the clock gates, of where each tile and accumulator row lies in its macro, and of the counters.
 `timescale 1ns/1ps
 
 package whitebox_pkg;
@@ -330,6 +330,86 @@ module whitebox_tb;
                                               wrong, checked, first));
   endtask
 
+  // COUNTERS
+  localparam int        EVENT_COUNTERS = 7;
+  localparam bit [11:0] COUNTER_BASE = 12'h020;
+
+  string     counter_names [EVENT_COUNTERS] = '{"CNT_BUSY", "CNT_INSTR", "CNT_ROWS", "CNT_STALL_GRANT",
+                                             "CNT_STALL_TILE", "CNT_STALL_CREDIT", "CNT_STALL_EMPTY"};
+  bit [31:0] counter_start [EVENT_COUNTERS];
+  bit [31:0] expected_count [EVENT_COUNTERS];
+  int        events_seen [EVENT_COUNTERS];
+  bit        counting = 0;
+  event      preset_counters;
+
+  // Every counter starts two events short of the carry into its high half,
+  // which then sets bit 8 of the high half. CNT_BUSY starts two short of its
+  // 32-bit wrap instead.
+  initial
+    foreach (counter_start[i])
+      counter_start[i] = i == 0 ? 32'hFFFF_FFFE : 32'h00FF_FFFE;
+
+  for (genvar i = 0; i < EVENT_COUNTERS; i++) begin : preset
+    always @(preset_counters) begin
+      force dut.u_regs.counter[i].low = counter_start[i][15:0];
+      force dut.u_regs.counter[i].high = counter_start[i][31:16];
+      force dut.u_regs.counter[i].low_full = 1'b0;
+      release dut.u_regs.counter[i].low;
+      release dut.u_regs.counter[i].high;
+      release dut.u_regs.counter[i].low_full;
+    end
+  end
+
+  // events as the counters receive them, from the preset on
+  always @(posedge clk) begin : count_events
+    if (counting && dut.core_rst_n === 1'b1 && dut.u_regs.count_en === 1'b1)
+      for (int i = 0; i < EVENT_COUNTERS; i++)
+        if (dut.u_regs.events[i] === 1'b1) begin
+          expected_count[i]++;
+          events_seen[i]++;
+        end
+  end
+
+  task automatic start_counting();
+    @(negedge clk);
+    -> preset_counters;
+    expected_count = counter_start;
+    counting = 1;
+  endtask
+
+  // Read while count_en is 0, so each value is exact.
+  bit [31:0] counter_read [EVENT_COUNTERS];
+
+  task automatic read_counters();
+    foreach (counter_read[i])
+      ahb_access(COUNTER_BASE + 12'(4 * i), 0, 0, counter_read[i]);
+    counting = 0;
+  endtask
+
+  function automatic void check_counters();
+    int wrong = 0;
+    int too_few = 0;
+    string first = "";
+    for (int i = 0; i < EVENT_COUNTERS; i++) begin
+      if (counter_read[i] !== expected_count[i]) begin
+        wrong++;
+        if (first == "")
+          first = $sformatf("%s reads 0x%08h after %0d events from 0x%08h, expected 0x%08h",
+                            counter_names[i], counter_read[i], events_seen[i], counter_start[i], expected_count[i]);
+      end else if (events_seen[i] < 2) begin
+        too_few++;
+        if (first == "")
+          first = $sformatf("%s saw %0d events, too few to carry into its high half", counter_names[i], events_seen[i]);
+      end
+    end
+    if (wrong == 0 && too_few == 0)
+      item(1, "counters", EVENT_COUNTERS, "every counter counts its events through the carry into its high half");
+    else if (wrong == 0)
+      item(0, "counters", too_few, $sformatf("%0d counters never reached the carry, first %s", too_few, first));
+    else
+      item(0, "counters", wrong, $sformatf("%0d of %0d counters off their event count, first %s", wrong, EVENT_COUNTERS, first));
+  endfunction
+
   // RUN
   int         timeout_cycles = 20000;
   bit [31:0]  value;
@@ -374,6 +454,7 @@ module whitebox_tb;
     if (value !== 32'h5A5A_1234)
       item(0, "run", 0, $sformatf("SCRATCH reads 0x%08h", value));
     rest(20);
+    start_counting();
 
     // every accumulator row cleared once, then updates of any length
     for (int k = 0; k < 32; k++)
@@ -388,6 +469,7 @@ module whitebox_tb;
 
     // idle with the counters stopped, then counting again
     ahb_access(CTRL, 1, 32'h0, value);
+    read_counters();
     rest(30);
     ahb_access(CTRL, 1, 32'h1, value);
     rest(30);
@@ -423,6 +505,7 @@ module whitebox_tb;
                                                  taken.size(), write_errors, first_write_error));
     check_staging();
     check_accumulator();
+    check_counters();
     if (failed)
       $fatal(1, "white-box check failed");
     $finish;
