@@ -312,8 +312,12 @@ that part of the fix is still without a test.
      - Low
      - At release 1.1, ``signoff run signoff/sme.toml --only drc,mutants
        --seed N`` for seeds 2 to 5, each with its own output folder.
-     - The release record.
-     - See the release record
+     - The release record (Release 1.1).
+     - Passes: DRC and the mutant bars in every draw (run 22). Of four new
+       survivors in seeds 4 and 5, three fail ``make whitebox`` (counter
+       carry, counter high bit, word gate), planted by ``[[fault]]``
+       entries; the fourth cannot differ in functional mode and stays a
+       survivor.
    * - C1
      - After a restitch at the tree stage, the chain rules and the
        hand-off order still come from the placement stage, so both judge

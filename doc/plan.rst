@@ -587,8 +587,8 @@ worse than the repair's own estimate. ``make hold-gap`` measures that gap
 at FF on every hold end of a signed-off block. A scan input is timed by the
 flow in ``func`` with ``scan_en`` free and by sign-off in ``shift``, so the
 flow's estimate is paired with sign-off's ``shift`` slack. Only ends whose
-estimate lies below 40 ps count, since the others carry no buffer for
-their margin.
+estimate lies below 40 ps count: no measured gap of the global-route or
+extracted estimates, over all ends, takes an end above that below 0 ps.
 
 .. list-table::
    :header-rows: 1
@@ -620,8 +620,8 @@ ends are port paths on long input wires (``rf_rd_data[19]`` in release
 rates too well, and every end is timed again and repaired to 13 ps after
 global routing. By the medians of the hold-buffer record, a margin of
 22 ps there would put a buffer on most scan links within one leaf, which
-need 42 ps of data delay and have about 39 ps. In release 1.0 both repairs worked to
-15 ps and the ECO only below 0 ps.
+need 42 ps of data delay and have about 39 ps. In release 1.0 both
+repairs worked to 15 ps and the ECO only below 0 ps.
 
 Hold repair after the tree comes after setup repair and keeps a setup
 guard of 60 ps: it puts no cell where the setup slack would fall below
@@ -655,11 +655,12 @@ The main sizes follow from the data path:
   for every operand, and every carry word's two low bits are zero. These
   bits take no flop.
 - Planned size: with ``CHANNELS`` at 4, its largest value, the first
-  synthesis gave 28,749 cells and 10,433 flops (5,006 um2), and the routed
-  block of run 13 places 38,630 cells besides its 468 spares, 7,634 of them
-  hold buffers. The plan's
-  48,000 placed cells assumed more logic than the function needs, so the
-  planned size is corrected to about 39,000 placed cells rather than padded.
+  synthesis gave 28,749 cells and 10,433 flops (5,006 um2). The routed
+  block of run 13 (release 1.0) placed 38,630 cells besides its 468 spares,
+  7,634 of them hold buffers, and that of run 20 (release 1.1) places
+  33,006, 1,972 of them hold buffers. The plan's 48,000 placed cells
+  assumed more logic than the function needs, and the block is not padded
+  to reach them.
 - Outline: the frozen RTL's synthesized area with scan flops, taps and the
   4,236 um2 of macros fills 54% of a core of 110.7 x 167.13 um, in a die of
   112.86 x 169.29 um (19,106 um2), 1.5 times as tall as wide.

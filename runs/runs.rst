@@ -192,6 +192,15 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 20.
      - 18, then 9 after repair (free tracks)
      - 0
      - 6,217
+   * - ``20_signoff_record``
+     - a3dd043
+     - sign-off with ``--record``, PASS
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - 18, then 9 after repair (free tracks)
+     - 0
+     - 6,217
    * - ``16_hold_recovery`` (run 21)
      - not committed
      - eco; not kept
@@ -201,3 +210,12 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 20.
      - 7, then 260 after repair (free tracks)
      - 0
      - not recorded
+   * - ``22_release_1_1``
+     - e5bb857
+     - sign-off, PASS, and ``--release`` PASS, from a fresh clone
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - 18, then 9 after repair (free tracks)
+     - 0
+     - 6,217

@@ -16,11 +16,12 @@ an AHB-Lite slave on a 400 MHz fabric clock. The block is built flat in ASAP7 at
 | Version | Commit | Release run | Verdict |
 |---|---|---|---|
 | 1.0 | c7c458e | run 15, `runs/15_release_1_0.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
-| 1.1 | not yet released | run 22, pending | signed off in run 20 (SIGNOFF PASS); release run pending |
+| 1.1 | e5bb857 | run 22, `runs/22_release_1_1.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
 
 Release 1.1 recovers hold buffers with the RTL unchanged: 1,972 instead of
 7,634. Its figures below come from run 20, the whole sign-off with
-`--record` (`runs/20_signoff_record.rst`). Release 1.0's figures are those of runs 13 and 15. Figures that rest
+`--record` (`runs/20_signoff_record.rst`), and the release run 22 repeats
+every one of them. Release 1.0's figures are those of runs 13 and 15. Figures that rest
 on the SRAM macros are estimates: the kit's macros have one typical Liberty
 view, taken at every corner with a 10% derate.
 
@@ -55,10 +56,15 @@ view, taken at every corner with a 10% derate.
 
 ## State
 
-Release 1.1 was signed off in run 20 on the flow of commit a3dd043: the
-whole sign-off with `--record` gave SIGNOFF PASS (29 passed), and every own
-check, `make check-views-sdc` and `make hold-buffers` passed on the same
-database. The release run from a fresh clone is pending.
+Release 1.1 is commit e5bb857. Its flow is that of commit a3dd043, which
+run 20 signed off with `--record` (SIGNOFF PASS, 29 passed), with every own
+check, `make check-views-sdc` and `make hold-buffers` passing on the same
+database. On a fresh clone of e5bb857 (run 22), `make signoff` passed
+(SIGNOFF PASS, 30 passed, `record` 25 of 25; every own check, the written
+constraints and the hold-buffer report) in 31 minutes,
+`signoff run signoff/sme.toml --release` passed in 16 minutes, and
+`make ci` passed 7 of 7 steps. The DRC and mutant checks of seeds 2 to 5
+passed too. The commits after e5bb857 add records and tests only.
 `signoff/pending` is empty: the target of at most 2,500 hold buffers is
 met, and no locked limit misstates the requirements.
 
@@ -106,9 +112,15 @@ Open, and known:
   placement estimate (-24.3 ps on a port path in run 19). Every end is
   timed again and repaired to 13 ps after global routing, whose worst gap
   is -10.0 ps.
-- Sign-off's `mutants` check still counts six survivors, because it runs
-  only the main testbench, which cannot see inside the block. Each of them
-  fails `make whitebox`, and sign-off's `faults` check shows that.
+- Sign-off's `mutants` check still counts the six port-invisible
+  survivors of release 1.0 where its draw holds them (two in the default
+  draw), because it runs only the main testbench, which cannot see inside
+  the block. Each of them fails `make whitebox`, and sign-off's `faults`
+  check shows that. The draws of seeds 4 and 5 left four more: three now
+  fail the white-box check (a counter's carry, a counter's high bit, the
+  feeder's word gate), and one, the stall-tile event register kept out of
+  reset, cannot differ from the reset value in functional mode and has no
+  test (`runs/22_release_1_1.rst`).
 - The register handshake needs the core clock at no less than a third of
   the fabric clock's rate; below it, a one-cycle fabric reset can hang the
   slave. The integration notes make this a requirement on the chip's clock
