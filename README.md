@@ -63,7 +63,8 @@ database. On a fresh clone of e5bb857 (run 22), `make signoff` passed
 (SIGNOFF PASS, 30 passed, `record` 25 of 25; every own check, the written
 constraints and the hold-buffer report) in 31 minutes,
 `signoff run signoff/sme.toml --release` passed in 16 minutes, and
-`make ci` passed 7 of 7 steps. The DRC and mutant checks of seeds 2 to 5
+`make ci` passed 7 of 7 steps; from an empty folder, on a fresh clone of
+commit 1107fbd, it took 6 minutes. The DRC and mutant checks of seeds 2 to 5
 passed too. The commits after e5bb857 add records and tests only.
 `signoff/pending` is empty: the target of at most 2,500 hold buffers is
 met, and no locked limit misstates the requirements.
