@@ -6,6 +6,9 @@ EQUIV_STAGE ?= place
 EQUIV_BUDGET_S ?= 1200
 EQUIV_THREADS ?= 4
 EQUIV_DIR = $(BUILD)/equiv/$(EQUIV_STAGE)
+# The design and the synthesis stages that the netlist is held to; the ECO's netlist takes the patched copy's.
+EQUIV_RTL ?= $(RTL_FILES)
+EQUIV_SYNTH ?= $(BUILD)/synth
 EQUIV_NETLIST = $(CHECKS)/netlists/$(EQUIV_STAGE).v
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -20,8 +23,8 @@ equiv: $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	python3 scripts/drop_port.py $< $(EQUIV_DIR)/in/net.v --port scan_out
 	gatesyn ref --top sme $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
-	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/ref.log 2>&1
-	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/in/stages
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(EQUIV_RTL) > $(EQUIV_DIR)/ref.log 2>&1
+	cp -r $(EQUIV_SYNTH)/stages $(EQUIV_DIR)/in/stages
 	libs=$$(printf "'%s', " $(EQUIV_LIBS)); \
 	golden_x=free; \
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
