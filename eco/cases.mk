@@ -1,0 +1,138 @@
+# REGISTER HANDSHAKE AT EVERY CLOCK RATIO
+# Each case of the patched bench runs alone at each core period, with the handshake monitor bound on RTL. A run
+# passes only with the bench's PASS, a monitor summary without faults where the monitor is bound, and an exit
+# within its wall-clock limit.
+ECO_CASES := ratio_fabric_reset ratio_fields ratio_core_reset ratio_both_resets ratio_back_to_back
+ECO_CASE_PERIODS := 0.9375 2.5 7.5 10 25 100
+ECO_CASE_JOBS := 4
+ECO_CASES_OUT := $(CHECKS)/eco_cases
+ECO_MONITOR := eco/handshake_monitor.sv
+ECO_CASE_BENCH = $(MACRO_MODELS) $(PATCHED)/model/sme_model.sv $(PATCHED)/tb/sme_tb.sv
+ECO_CASE_RUNS := $(foreach case,$(ECO_CASES),$(addprefix $(case)-,$(ECO_CASE_PERIODS)))
+
+# Wall-clock limits in seconds, four times the longest run of each case on the final netlist with four runs side by
+# side, and never below 60 s, so that a loaded machine does not end a short run.
+ECO_CASE_SECONDS_ratio_fabric_reset := 330
+ECO_CASE_SECONDS_ratio_fields := 230
+ECO_CASE_SECONDS_ratio_core_reset := 60
+ECO_CASE_SECONDS_ratio_both_resets := 90
+ECO_CASE_SECONDS_ratio_back_to_back := 60
+
+# Case and period of a run, from its file name (CASE-PERIOD.items).
+eco_case_name = $(firstword $(subst -, ,$*))
+eco_case_period = $(lastword $(subst -, ,$*))
+
+# $(call eco_case,SIMULATION,KEY,EXPECT,MONITOR): runs the simulation into the log beside $@ and writes one item to
+# $@. EXPECT is pass, or fail for a run that must be seen to fail. MONITOR is monitor where the monitor is bound. A
+# crash, a missing start or verdict, or a missing monitor summary is never taken as either outcome.
+define eco_case
+	mkdir -p $(@D)
+	rm -f $@ $(@:.items=.log)
+	log=$(@:.items=.log); \
+	limit=$(ECO_CASE_SECONDS_$(eco_case_name)); \
+	start=$$(date +%s%N); \
+	status=0; \
+	timeout $$limit $(1) +test=$(eco_case_name) +period_ns=$(eco_case_period) > $$log 2>&1 || status=$$?; \
+	seconds=$$(awk "BEGIN { printf \"%.1f\", ($$(date +%s%N) - $$start) / 1e9 }"); \
+	bench=$$(grep -m1 '^BENCH FAIL' $$log | tr '\t' ' ' || true); \
+	summary=$$(grep -m1 '^HANDSHAKE MONITOR' $$log || true); \
+	faults=$$(echo "$$summary" | sed -n 's/.*, \([0-9]*\) faults at .*/\1/p'); \
+	first=$$(grep -m1 -o 'HANDSHAKE FAIL at .*' $$log | tr '\t' ' ' || true); \
+	cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); \
+	monitor=$$([ -n "$$faults" ] && echo "monitor $$faults faults" || echo "monitor not bound"); \
+	if [ $$status -eq 124 ]; then \
+	  outcome=failed; reason="no result after $$limit s"; \
+	elif [ $$status -gt 128 ]; then \
+	  outcome=broken; reason="the simulation crashed with status $$status"; \
+	elif [ -n "$$bench" ] || [ "$${faults:-0}" != 0 ]; then \
+	  outcome=failed; reason="$${bench:-bench PASS}; $$monitor$${first:+, first $$first}"; \
+	elif ! grep -q '^test $(eco_case_name), ' $$log; then \
+	  outcome=broken; reason="the run did not start, status $$status"; \
+	elif [ -n "$(4)" ] && [ -z "$$faults" ]; then \
+	  outcome=broken; reason="no monitor summary, status $$status"; \
+	elif ! grep -q '^BENCH PASS' $$log || [ $$status -ne 0 ]; then \
+	  outcome=broken; reason="no bench verdict, status $$status"; \
+	else \
+	  outcome=passed; reason="bench PASS in $$cycles cycles; $$monitor"; \
+	fi; \
+	case $(3)-$$outcome in \
+	  pass-passed) item=PASS ;; \
+	  fail-failed) item=PASS; reason="fails, as it must: $$reason" ;; \
+	  fail-passed) item=FAIL; reason="passes, though it must fail: $$reason" ;; \
+	  *) item=FAIL ;; \
+	esac; \
+	printf '%s\t%s\t%s\t%s\n' $$item $(2).$(eco_case_name).$(eco_case_period) "$$seconds s" "$$reason" > $@
+endef
+
+.PHONY: eco-cases eco-case-fields eco-cases-frozen eco-cases-netlist
+
+# PATCHED RTL
+ECO_PATCHED_OUT := $(ECO_CASES_OUT)/patched
+ECO_PATCHED_SOURCES = $(SIM_CELLS)/asap7_R.v $(PATCHED_RTL_FILES) $(ECO_CASE_BENCH) $(ECO_MONITOR)
+
+$(ECO_PATCHED_OUT)/%.items: FORCE $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	$(call eco_case,$(call simulate,sme_tb,$(ECO_PATCHED_SOURCES)),eco_cases,pass,monitor)
+
+eco-cases: $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	rm -rf $(ECO_PATCHED_OUT)
+	$(MAKE) --no-print-directory -j $(ECO_CASE_JOBS) $(ECO_CASE_RUNS:%=$(ECO_PATCHED_OUT)/%.items)
+	$(VERDICT) eco_cases $(ECO_CASE_RUNS:%=$(ECO_PATCHED_OUT)/%.items)
+
+eco-case-fields: $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	rm -f $(ECO_PATCHED_OUT)/ratio_fields-10.items
+	$(MAKE) --no-print-directory $(ECO_PATCHED_OUT)/ratio_fields-10.items
+	$(VERDICT) eco_cases $(ECO_PATCHED_OUT)/ratio_fields-10.items
+
+# FROZEN RTL
+# Release 1.1's RTL under the patched bench, whose copy expects ID version 0. Cases 1 and 2 must fail there at the
+# slow clocks. Cases 3 to 5 must pass without the monitor, whose rule release 1.1's slave breaks on every access.
+ECO_FROZEN_RTL_FILES = $(RTL_FILES)
+ECO_FROZEN_ID_VERSION := 0
+ECO_FROZEN_OUT := $(ECO_CASES_OUT)/frozen
+ECO_FROZEN_FAILING := ratio_fabric_reset ratio_fields
+ECO_FROZEN_RUNS := $(foreach case,$(ECO_FROZEN_FAILING),$(addprefix $(case)-,10 25 100)) \
+  $(foreach case,$(filter-out $(ECO_FROZEN_FAILING),$(ECO_CASES)),$(addprefix $(case)-,$(ECO_CASE_PERIODS)))
+eco_frozen_monitor = $(if $(filter $(ECO_FROZEN_FAILING),$(eco_case_name)),$(ECO_MONITOR))
+eco_frozen_expect = $(if $(eco_frozen_monitor),fail,pass)
+eco_frozen_bound = $(if $(eco_frozen_monitor),monitor)
+ECO_FROZEN_SOURCES = $(SIM_CELLS)/asap7_R.v $(ECO_FROZEN_RTL_FILES) $(MACRO_MODELS) $(PATCHED)/model/sme_model.sv \
+  $(ECO_FROZEN_OUT)/sme_tb.sv
+
+$(ECO_FROZEN_OUT)/sme_tb.sv: $(PATCHED)/sources.done
+	mkdir -p $(@D)
+	sed "s/\(ID_VERSION *= *\)4'h[0-9a-f];/\14'h$(ECO_FROZEN_ID_VERSION);/" $(PATCHED)/tb/sme_tb.sv > $@
+	grep -q "ID_VERSION *= *4'h$(ECO_FROZEN_ID_VERSION);" $@
+
+$(ECO_FROZEN_OUT)/%.items: FORCE $(ECO_FROZEN_OUT)/sme_tb.sv $(SIM_CELLS)/asap7_R.v
+	$(call eco_case,$(call simulate,sme_tb,$(ECO_FROZEN_SOURCES) $(eco_frozen_monitor)),eco_cases_frozen,$(eco_frozen_expect),$(eco_frozen_bound))
+
+eco-cases-frozen: $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	rm -rf $(ECO_FROZEN_OUT)
+	$(MAKE) --no-print-directory -j $(ECO_CASE_JOBS) $(ECO_FROZEN_RUNS:%=$(ECO_FROZEN_OUT)/%.items)
+	$(VERDICT) eco_cases_frozen $(ECO_FROZEN_RUNS:%=$(ECO_FROZEN_OUT)/%.items)
+
+# FINAL NETLIST
+# The ECO's netlist on the kit's cell models, without the monitor, which binds RTL names.
+ECO_CASES_NETLIST := $(CHECKS)/netlists/spare_eco.v
+ECO_NETLIST_OUT := $(ECO_CASES_OUT)/netlist_$(basename $(notdir $(ECO_CASES_NETLIST)))
+
+$(ECO_NETLIST_OUT)/%.items: FORCE $(ECO_CASES_NETLIST) $(PATCHED)/sources.done $(SIM_CELL_MODELS)
+	$(call eco_case,$(call simulate_gates,sme_tb,$(ECO_CASES_NETLIST) $(ECO_CASE_BENCH)),eco_cases_netlist,pass)
+
+eco-cases-netlist: $(ECO_CASES_NETLIST) $(PATCHED)/sources.done $(SIM_CELL_MODELS)
+	rm -rf $(ECO_NETLIST_OUT)
+	$(MAKE) --no-print-directory -j $(ECO_CASE_JOBS) $(ECO_CASE_RUNS:%=$(ECO_NETLIST_OUT)/%.items)
+	$(VERDICT) eco_cases_netlist $(ECO_CASE_RUNS:%=$(ECO_NETLIST_OUT)/%.items)
+
+# TRACE FOR THE RUN RECORD
+# Case 1 at a 10 ns clk (ECO_TRACE_PERIOD) on release 1.1's RTL, with the handshake printed for 48 hclk cycles after each fabric reset.
+# The last printed reset before the bench gives up is the one that hung the slave.
+ECO_TRACE_PERIOD ?= 10
+.PHONY: eco-trace
+eco-trace: $(ECO_FROZEN_OUT)/sme_tb.sv $(SIM_CELLS)/asap7_R.v
+	$(call simulate,sme_tb,$(ECO_FROZEN_SOURCES) eco/handshake_trace.sv) +test=ratio_fabric_reset +period_ns=$(ECO_TRACE_PERIOD) \
+	  > $(ECO_CASES_OUT)/trace.log 2>&1 || true
+	grep -q '^BENCH FAIL' $(ECO_CASES_OUT)/trace.log
+	awk '/^TRACE ---- fabric reset/ { block = "" } /^TRACE/ { block = block $$0 "\n" } /^BENCH FAIL/ { printf "%s%s\n", block, $$0; exit }' \
+	  $(ECO_CASES_OUT)/trace.log > $(ECO_CASES_OUT)/trace.txt
+	cat $(ECO_CASES_OUT)/trace.txt
