@@ -178,28 +178,36 @@ $(BUILD)/eco/sme.odb: $(BUILD)/stamps/eco
 	cp $(ECO_RESULTS)/6_final.v $(@D)/sme.v
 	$(call report_modes,6_final,$(ECO_RESULTS)/6_final.spef,FLOW_VARIANT=eco)
 
+# SPARE-CELL ECO OF RELEASE 1.2
+include eco/sources.mk
+include eco/eco.mk
+
 # HAND-OFF VIEWS
 # Each mode's constraints are written out as sign-off reads them, and the timing models are written from the
 # functional ones. Each corner's timing model and parasitics come from a session that holds that corner alone.
-VIEWS_INPUTS = $(BUILD)/eco/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/views_sdc.tcl flow/views.tcl tools/tools.mk
+# The views are handed off from the last release's database, which is the spare-cell ECO's.
+HANDOFF_STAGE := spare_eco
+HANDOFF_RESULTS := $(ORFS_WORK)/results/asap7/sme/$(HANDOFF_STAGE)
+VIEWS_INPUTS = $(BUILD)/$(HANDOFF_STAGE)/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/views_sdc.tcl flow/views.tcl \
+  tools/tools.mk
 
-$(BUILD)/stamps/views: FORCE $(BUILD)/eco/sme.odb
+$(BUILD)/stamps/views: FORCE $(BUILD)/$(HANDOFF_STAGE)/sme.odb
 	$(call stamp,$(VIEWS_INPUTS),$(ORFS_SETTINGS))
 
 $(BUILD)/views/sme.lef: $(BUILD)/stamps/views
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	for mode in func shift; do \
-	  $(ORFS) FLOW_VARIANT=eco CORNERS=slow run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
+	  $(ORFS) FLOW_VARIANT=$(HANDOFF_STAGE) CORNERS=slow run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
 	    SME_MODE=$$mode SME_MODE_SDC=constraints/sme_$$mode.sdc SME_VIEWS=$(@D) > $(@D)/views_$$mode.log; \
 	done
 	grep -v '^set_driving_cell' $(@D)/sme_func.sdc > $(@D)/sme_model.sdc
-	cp $(@D)/sme_model.sdc $(ECO_RESULTS)/6_model.sdc
+	cp $(@D)/sme_model.sdc $(HANDOFF_RESULTS)/6_model.sdc
 	for corner in slow fast; do \
-	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	  $(ORFS) FLOW_VARIANT=$(HANDOFF_STAGE) CORNERS=$$corner run RUN_SCRIPT=flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    SME_VIEWS=$(@D) > $(@D)/views_$$corner.log; \
 	done
-	cp $(BUILD)/eco/sme.gds $(BUILD)/eco/sme.v $(BUILD)/cts/scan_chains.f $(BUILD)/cts/scan_chains.tsv $(@D)
+	cp $(BUILD)/$(HANDOFF_STAGE)/sme.gds $(BUILD)/$(HANDOFF_STAGE)/sme.v $(BUILD)/cts/scan_chains.f $(BUILD)/cts/scan_chains.tsv $(@D)
 	ls $(@D)/sme_ss.lib $(@D)/sme_ff.lib $(@D)/sme_ss.spef $(@D)/sme_ff.spef $(@D)/sme_func.sdc $(@D)/sme_shift.sdc $(@D)/sme.lef
 	$(MAKE) --no-print-directory check-views
 
@@ -210,20 +218,37 @@ clean:
 # LAYOUT PICTURE
 # A small picture of the signed-off layout for the README, at 0.3 um a pixel.
 .PHONY: picture
-picture: $(BUILD)/eco/sme.odb
-	QT_QPA_PLATFORM=offscreen SME_DEF=$(BUILD)/eco/sme.def SME_IMAGE=doc/sme_layout.png SME_IMAGE_RESOLUTION=0.3 \
-	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/eco/picture.log
+picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
+	QT_QPA_PLATFORM=offscreen SME_DEF=$(BUILD)/$(HANDOFF_STAGE)/sme.def SME_IMAGE=doc/sme_layout.png SME_IMAGE_RESOLUTION=0.3 \
+	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$(HANDOFF_STAGE)/picture.log
 
 # SIGN-OFF
-# The whole run, the project's own checks, the check of the written constraints against the run's slack and the
-# hold-buffer report all run, whatever the first finds.
-.PHONY: signoff
+# Both releases are signed off on their own databases, each with the project's own checks: release 1.1 with its
+# configuration as it stands, and release 1.2 with the spare-cell ECO's. The written constraints and the hold-buffer
+# report of each run all run, whatever the first finds. The hand-off views come from release 1.2's database, so
+# their constraints are held to that run's slack.
+.PHONY: signoff signoff-1.1 signoff-1.2
 signoff: $(BUILD)/views/sme.lef
+	status=0; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	exit $$status
+
+signoff-1.1: $(BUILD)/eco/sme.odb
 	status=0; \
 	signoff run signoff/sme.toml --out $(BUILD)/signoff-full || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	$(MAKE) --no-print-directory check-views-sdc VIEWS_SIGNOFF=$(BUILD)/signoff-full/report.json || status=1; \
 	$(MAKE) --no-print-directory hold-buffers HOLD_ACTIVITY=$(BUILD)/signoff-full/activity/activity.tcl || status=1; \
+	exit $$status
+
+signoff-1.2: $(BUILD)/views/sme.lef $(PATCHED_SYNTH)/sme.v
+	status=0; \
+	signoff run signoff/sme_eco.toml --out $(BUILD)/signoff-eco || status=1; \
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) || status=1; \
+	$(MAKE) --no-print-directory check-views-sdc VIEWS_SIGNOFF=$(BUILD)/signoff-eco/report.json || status=1; \
+	$(MAKE) --no-print-directory hold-buffers $(ECO_CHECK_SETTINGS) \
+	  HOLD_ACTIVITY=$(BUILD)/signoff-eco/activity/activity.tcl || status=1; \
+	$(MAKE) --no-print-directory eco-cases eco-cases-frozen eco-cases-netlist || status=1; \
 	exit $$status
 
 # CHECKS AND CI
@@ -231,3 +256,4 @@ include scripts/ci.mk
 include scripts/whitebox.mk
 include scripts/views.mk
 include scripts/hold.mk
+include eco/cases.mk
