@@ -4,7 +4,7 @@ CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan
+CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco
 
 .PHONY: ci $(CI_STEPS)
 
@@ -41,9 +41,16 @@ ci-final:
 ci-scan:
 	$(MAKE) --no-print-directory scan-chains
 
+# SPARE-CELL ECO OF RELEASE 1.2
+# The ECO on the final database, the patched design and bench as sign-off reads them, and the handshake cases.
+ci-eco:
+	$(MAKE) --no-print-directory spare-eco eco-sources
+	signoff run signoff/sme_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco
+	$(MAKE) --no-print-directory eco-cases
+
 # The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
 # design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check
-# runs on the final database. A step whose input was never made counts as failed.
+# and the ECO run on the final database. A step whose input was never made counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result $(CI_OUT)/*.log $(CI_OUT)/summary
@@ -57,7 +64,7 @@ ci:
 	if [ -f $(CI_OUT)/placed ]; then \
 	  step ci-equiv & step ci-early & step ci-floorplan & \
 	  step ci-final; \
-	  if [ -f $(CI_OUT)/final ]; then step ci-scan; fi; \
+	  if [ -f $(CI_OUT)/final ]; then step ci-scan & step ci-eco; fi; \
 	fi; \
 	wait; \
 	passed=0; failed=0; \
