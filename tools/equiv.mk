@@ -9,6 +9,9 @@ EQUIV_DIR = $(BUILD)/equiv/$(EQUIV_STAGE)
 # The design and the synthesis stages that the netlist is held to; the ECO's netlist takes the patched copy's.
 EQUIV_RTL ?= $(RTL_FILES)
 EQUIV_SYNTH ?= $(BUILD)/synth
+# A reset for the checker to start both designs from, as a map of input values, held for EQUIV_RESET_CYCLES ticks.
+EQUIV_RESET ?=
+EQUIV_RESET_CYCLES ?= 12
 EQUIV_NETLIST = $(CHECKS)/netlists/$(EQUIV_STAGE).v
 EQUIV_LIBS = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
@@ -30,6 +33,7 @@ equiv: $(EQUIV_NETLIST)
 	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
 	sed -e "s|@LIBS@|$${libs%, }|" -e "s|@GOLDEN_X@|$$golden_x|" -e 's|@BUDGET@|$(EQUIV_BUDGET_S)|' \
 	  -e 's|@THREADS@|$(EQUIV_THREADS)|' tools/eqcheck_job.yaml > $(EQUIV_DIR)/job.yaml
+	$(if $(EQUIV_RESET),printf 'reset: %s\nreset_cycles: %s\n' '$(EQUIV_RESET)' '$(EQUIV_RESET_CYCLES)' >> $(EQUIV_DIR)/job.yaml)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -5 eqcheck.log; echo "equivalence: the $(EQUIV_STAGE) netlist is not proved equal to the RTL"; exit 1; }
 	grep -h "Verdict" $(EQUIV_DIR)/eqcheck.log
