@@ -41,3 +41,12 @@ eco-picture: $(SPARE_ECO)/sme.odb
 	  SME_ECO_NETS=$(SPARE_ECO)/nets.txt SME_IMAGE=doc/sme_eco.png SME_IMAGE_AREA='12 140 52 169.29' \
 	  SME_IMAGE_RESOLUTION=0.04 PLATFORM_DIR=$(PLATFORM_DIR) openroad -gui -no_splash -exit eco/picture.tcl \
 	  > $(SPARE_ECO)/picture.log
+
+# EQUIVALENCE OF THE ECO'S NETLIST
+# The routed netlist against the patched copy, guided by release 1.1's synthesis stages, which the netlist still
+# follows. The acknowledge synchronizers and the held request no longer start from the fabric reset alone, so the
+# checker starts both designs from both resets.
+.PHONY: eco-equiv
+eco-equiv: $(PATCHED)/sources.done
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=spare_eco EQUIV_RTL='$$(PATCHED_RTL_FILES)' \
+	  EQUIV_SYNTH=$(BUILD)/synth EQUIV_RESET='{ahb_hresetn: 0, rst_n: 0}'
