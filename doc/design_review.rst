@@ -8,7 +8,9 @@ corrected for every one. A second review of the plan, after the first
 sign-off, gave R13 to R15. A reading of the signed-off block's documents,
 constraints, flow scripts, run records and layout picture ahead of release
 1.0 gave R16 to R21. A reading of release 1.0 for the hold-buffer recovery
-gave B1 to B3, and a review of the recovery plan C1 to C5. The table keeps
+gave B1 to B3, and a review of the recovery plan C1 to C5. A reading of the
+plan of release 1.2, the functional ECO of the register handshake, against
+the frozen RTL and the interface gave D1 to D5. The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -372,3 +374,55 @@ that part of the fix is still without a test.
        them.
      - The worst setup path at SS in the run record (Hold-buffer recovery).
      - Passes: setup at SS +64.7 ps, above run 10's +48.8 ps (run 20)
+   * - D1
+     - A torn or misattributed access cannot be seen in end values. At a
+       10 ns ``clk`` release 1.1 performs the next access's fields with the
+       previous access's tag, and every register stays legal.
+     - High
+     - The handshake cases are judged on the crossing as well: a white-box
+       monitor fails a load of the held fields or the tag unless the
+       request, both stages of the core's request synchronizer, ``served``
+       and the acknowledge are low, and a perform that does not take the
+       fields of exactly one load, once.
+     - ``make eco-cases`` with ``eco/handshake_monitor.sv``; the sign-off
+       fault ``hold_request_load_ungated`` (request held, load ungated)
+       fails ``make eco-case-fields``.
+     - Passes (run 23)
+   * - D2
+     - The acknowledge synchronizer was blamed for the hang, but it relearns
+       a high acknowledge before the earliest new request.
+     - Low
+     - The cause is stated as the two mechanisms that the trace shows. The
+       trace of the fixed design then showed that a cleared acknowledge
+       synchronizer lets a transfer taken right after a fabric reset load
+       under a live request, so the fix also takes the fabric reset off
+       both acknowledge synchronizers, and the crossing list drops
+       ``gated_by`` on the acknowledge.
+     - The trace in the ECO's run record; ``make eco-cases``; sign-off
+       ``crossings`` on the ECO's configuration.
+     - Passes (run 23)
+   * - D3
+     - Version 1 in ``ID`` fails every ID check of the locked bench.
+     - Medium
+     - The bench patch turns the version into one named value
+       (``ID_VERSION``), set to 1, and changes nothing else of the twelve
+       runs.
+     - Sign-off ``bench`` and ``gatesim`` on the ECO's configuration.
+     - Passes (run 23)
+   * - D4
+     - "ERROR, then OKAY" fails a correct design that completes a handshake
+       at edge 1 or 2 of a core reset.
+     - Medium
+     - Case 3 accepts OKAY with the access's own data or ERROR, never a
+       hang, and the next access after ``FSTAT`` shows the core out of
+       reset must end OKAY with its own data.
+     - Bench ``test=ratio_core_reset`` at six ``clk`` periods.
+     - Passes (run 23)
+   * - D5
+     - From 0.9375 to 7.5 ns, and in cases 3 to 5, release 1.1 does not
+       hang, so those runs cannot show the fix.
+     - Medium
+     - Cases 1 and 2 must fail on release 1.1's RTL at 10, 25 and 100 ns;
+       cases 3 to 5 run there as regressions and must pass.
+     - ``make eco-cases-frozen``.
+     - Passes (run 23)

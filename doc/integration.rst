@@ -13,7 +13,12 @@ Views
 
 ``make views`` writes every view into ``build/views`` from the final
 database and then checks that they describe the same block
-(``make check-views``).
+(``make check-views``). From release 1.2 the final database is the
+spare-cell ECO's. It differs from release 1.1's in 29 nets and in the
+pins of 12 spare gates and 11 other cells, and its sign-off figures equal
+release 1.1's within 1.3 ps (run 23), so the tables below, taken on run 20,
+still describe it. On the ECO's views ``make check-views`` passed 55 of 55
+and ``make check-views-sdc`` passed against run 23's slack.
 
 .. list-table::
    :header-rows: 1
@@ -283,17 +288,34 @@ requires, and is timed as an AHB input.
 Clock ratio
 ~~~~~~~~~~~
 
-The chip's clock control must keep ``clk`` at no less than a third of
-``hclk``'s rate (a ``clk`` period of 7.5 ns or less with ``hclk`` at
-400 MHz) whenever the fabric can reset the slave or reach a core register.
-This holds at the stated 1.067 GHz, and it binds any slowed or divided
-``clk`` mode the chip may add. Below that ratio the register handshake does
-not merely answer late: a fabric reset of one ``hclk`` cycle during a core
-register access can end before the core sees the request fall, and the
-slave then holds ``ahb_hreadyout`` low for ever, which stalls the AHB bus.
-The interface document states the same limit (SME interface, AHB-Lite
-slave). A bench probe with a 10 ns ``clk`` showed the hang; the bench's
-handshake run covers register accesses and fabric resets at 7.5 ns.
+Release 1.2 sets no ratio between ``clk`` and ``hclk``. The register
+handshake closes across a fabric reset at any ratio while ``clk`` runs, so
+the chip's clock control may slow or divide ``clk`` freely. A transfer to
+a core register after a fabric reset may then wait longer with
+``ahb_hreadyout`` low, for a time bounded by the core clock (SME interface,
+AHB-Lite slave). The handshake cases run at ``clk`` periods of 0.9375, 2.5,
+7.5, 10, 25 and 100 ns (``make eco-cases``). With ``clk`` stopped, a
+transfer to a core register waits until it runs again, as in every
+release.
+
+Release 1.1 needs ``clk`` at no less than a third of ``hclk``'s rate (a
+``clk`` period of 7.5 ns or less with ``hclk`` at 400 MHz) whenever the
+fabric can reset the slave or reach a core register. Below that ratio a
+fabric reset of one ``hclk`` cycle during a core register access can end
+before the core sees the request fall, and the slave then holds
+``ahb_hreadyout`` low for ever, which stalls the AHB bus. The handshake
+cases show that hang on release 1.1's RTL at 10, 25 and 100 ns
+(``make eco-cases-frozen``).
+
+Software can tell the releases apart by bits 7:4 of ``ID``: 1 in release
+1.2, 0 before.
+
+Four-state simulation of power-up needs ``ahb_hresetn`` held low until the
+slave sees the core in reset (``FSTAT`` reads 1), about three ``hclk``
+cycles and three ``clk`` cycles after ``rst_n`` falls. Only then is the
+handshake's tag cleared, so a shorter fabric reset leaves it unknown in
+simulation and the first core register access never ends there. In
+silicon any start value of the tag works.
 
 Power
 -----

@@ -67,9 +67,11 @@ A core reset (``rst_n`` low) alone:
 
 A fabric reset (``ahb_hresetn`` low) alone:
 
-- returns the slave to idle and abandons an access in flight. A write in
-  flight is either done whole or not at all, never torn. A read in flight
-  returns nothing;
+- returns the slave to idle and ends the master's view of an access in
+  flight. A read in flight returns nothing. A write in flight is done whole
+  or not at all, never torn. Once its request has been raised to the core,
+  the write is done whole, because the request stays up across the reset
+  until the core acknowledges it;
 - leaves the core running. Instructions, GRF traffic and counters go on.
 
 While ``ahb_hresetn`` is low the slave drives ``ahb_hreadyout`` high and
@@ -341,20 +343,34 @@ of these holds, in this order:
 
 Any other transfer to a core register is passed to the core. The slave
 holds ``ahb_hreadyout`` low until the core answers, which takes several
-``hclk`` cycles, and then ends with OKAY. If the core enters reset while
-the slave waits, the transfer ends with ERROR and the core's late answer,
-if any, is discarded. A read that ends OKAY returns the register's value
-at the moment the core performed it, even when a core reset follows before
-the slave has taken the answer. The next transfer is never answered with an earlier
-transfer's data. A write to a read-only register ends OKAY and changes
-nothing.
+``hclk`` cycles, and then ends with OKAY. At 937.5 ps a single read of a
+core register has 6 wait states. If the core enters reset while the slave
+waits, the transfer ends with ERROR and the core's late answer, if any, is
+discarded. A write that ends with ERROR this way may still have been done,
+at edge 1 or 2 of the core reset. A read that ends OKAY returns the
+register's value at the moment the core performed it, even when a core
+reset follows before the slave has taken the answer. The next transfer is
+never answered with an earlier transfer's data. A write to a read-only
+register ends OKAY and changes nothing.
 
-The handshake needs the core clock to run at no less than a third of the
-fabric clock's rate, as it does at the stated 1.067 GHz and 400 MHz. With a
-slower core clock, a fabric reset of one ``hclk`` cycle during a core
-register access can end before the core sees the request fall, and the
-slave then waits for ever. Back-to-back transfers are supported: a new address phase may be
-taken in the last cycle of the previous transfer.
+The handshake works at any ratio of the two clocks, as long as ``clk``
+runs. The slave passes a transfer to the core only once the previous
+handshake has closed: the previous request is low and the slave has seen
+the core's acknowledge fall. Until then the transfer waits with
+``ahb_hreadyout`` low. Back-to-back transfers are supported: a new address
+phase may be taken in the last cycle of the previous transfer. It then
+waits for the acknowledge to fall, at most one ``hclk`` cycle more than a
+transfer after an idle cycle at the stated clocks. After a fabric reset that
+caught an access whose request was up, the next transfer waits until the
+core has answered that request and seen it fall. This takes at most about
+eight ``clk`` cycles and five ``hclk`` cycles, about 37 ``hclk`` cycles at
+a 10 ns ``clk``.
+
+Release 1.1 differs here. Its slave drops the request at a fabric reset,
+and needs ``clk`` at no less than a third of ``hclk``'s rate: with a slower
+core clock, a fabric reset of one ``hclk`` cycle during a core register
+access can end before the core sees the request fall, and the slave then
+waits for ever.
 
 Register map
 ~~~~~~~~~~~~
@@ -372,8 +388,9 @@ Register map
      - ``ID``
      - core
      - RO
-     - 0x534D_E104
-     - Bits 31:8 0x534DE1, bits 7:4 the version (0), bits 3:0 ``CHANNELS``.
+     - 0x534D_E114
+     - Bits 31:8 0x534DE1, bits 7:4 the version, bits 3:0 ``CHANNELS``.
+       The version is 1 in release 1.2 and 0 in releases 1.0 and 1.1.
    * - 0x004
      - ``CTRL``
      - core

@@ -246,6 +246,34 @@ stay stable while the slave captures them, even across a core reset
 answers ERROR at once while it is asserted (review finding R9 and the
 interface's ERROR rules).
 
+From release 1.2 the handshake closes across a fabric reset at any ratio
+of the two clocks (review findings D1 to D5):
+
+- A raised request falls only on its own acknowledge, or while the slave
+  sees the core in reset. The fabric reset alone no longer clears it, so
+  the core always sees the request low between two accesses, however slow
+  ``clk`` is. A write whose request was up when the fabric reset came is
+  done whole.
+- The slave loads the held fields and toggles the tag only while the
+  request and the synchronized acknowledge are both low. The acknowledge
+  falls only after the core has seen the request low, so at a load both
+  stages of the core's request synchronizer, ``served`` and the
+  acknowledge are low. A transfer that arrives earlier waits in ``LOAD``
+  with ``ahb_hreadyout`` low.
+- The acknowledge synchronizers run through a fabric reset. Cleared, they
+  read an acknowledge that is still up in the core as low for two cycles,
+  and a transfer taken in the first cycle after the reset could load its
+  fields under it.
+- No flop was added. The tag is still cleared only while both resets are
+  asserted, and the core performs nothing then, because it takes a request
+  only once it has seen the request low after its own reset.
+
+Release 1.1 dropped the request at the fabric reset and loaded the next
+access at once. With ``clk`` slower than a third of ``hclk``'s rate, the
+core could miss the request's fall and keep ``served`` set, or perform the
+next access's fields with the previous access's tag, and the slave then
+waited for ever.
+
 Clocks, resets and test
 -----------------------
 
@@ -508,6 +536,27 @@ the repairs never see them. Every spare is named
 where the cluster is ``r<row>c<column>`` of the grid, so a query such as
 ``get_cells spare_*`` or ``spare_r03c01_*`` finds them. The placed-design
 check holds the cluster count, the mix, the ties and the spread.
+
+Functional ECO
+~~~~~~~~~~~~~~
+
+A change after layout is made as an ECO on the released database. The
+released RTL, bench, constraints and flow scripts stay as they are, so that
+``make`` still builds that release and its sign-off configuration still
+signs it off. The RTL and bench changes are patches in ``eco/`` that make
+applies to a copy under the build folder, and the ECO is a scripted stage
+on the released final database with its own sign-off configuration: the
+same limits, a ``[frozen]`` table with its reason, and its own goals.
+
+Release 1.2 is such an ECO on release 1.1, and is metal-only. The patched
+copy is synthesized for the equivalence reference. The changed registers'
+next-state functions are written as small terms of nets that the routed
+netlist already has (register outputs, the held fields' clock enable, the
+decoded ``take`` and ``ack_match`` terms, the address decode), and these
+terms are mapped onto the spare cells' types. The ECO script finds every
+net and cell by query, takes the nearest free spare of each type, moves
+the pins, and routes only the touched nets again. The gates, their
+clusters and distances, and the nets routed are in the ECO's run record.
 
 Clock tree, scan order and hold repair
 --------------------------------------

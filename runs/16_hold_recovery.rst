@@ -166,6 +166,137 @@ Before and after
      - 19.96 uW
 
 The port class grew by 102 buffers, although its cause, the 0 ps minimum
-input delay, did not change. It was not traced further. The hold-buffer
+input delay, did not change. The section below traces it. The hold-buffer
 power per instance fell by 454 uW, but the block's power by only 345 uW,
 since the longer scan wire and the SLVT cells add some of it back.
+
+Port buffers between the releases
+---------------------------------
+
+Two of release 1.1's changes add port buffers, and the smaller margins take
+some of them back. We ran ``make hold-buffers`` again on run 13's final
+database and on run 19's (which run 20 signed off), each into a folder of
+its own, and both gave the classes of their earlier reports exactly. On runs
+16 to 18 the report stopped at its power step, since sign-off's activity
+covers run 13's netlist only, and their port buffers were classed by the
+report's own rules from the timing sessions left in their work trees. A
+buffer is counted at the first stage whose database holds it (tree, global
+routing or ECO). Every build starts from the same placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port buffers
+     - Run 13 (release 1.0)
+     - Run 16 (restitch)
+     - Run 17 (SRAM clocks)
+     - Run 18 (split repair)
+     - Run 19 (margins)
+   * - ``rf_rd_*``
+     - 744
+     - 724
+     - 739
+     - 822
+     - 795
+   * - ``disp_*``
+     - 158
+     - 162
+     - 217
+     - 218
+     - 204
+   * - ``ahb_*``
+     - 70
+     - 70
+     - 70
+     - 70
+     - 70
+   * - ``rf_wr_*``, scan, test and ``rst_n``
+     - 21
+     - 22
+     - 19
+     - 23
+     - 26
+   * - All ports
+     - 993
+     - 978
+     - 1,045
+     - 1,133
+     - 1,095
+   * - Inserted at the tree / after global routing
+     - 766 / 227
+     - 767 / 211
+     - 805 / 240
+     - 842 / 291
+     - 767 / 328
+   * - ``rf_rd_data`` buffers ahead of / behind the input buffer
+     - 548 / 195
+     - 489 / 234
+     - 541 / 195
+     - 514 / 303
+     - 552 / 241
+   * - ``disp_*`` capture clock at FF, late, median (ps)
+     - 138.2
+     - 138.1
+     - 144.0
+     - 144.7
+     - 143.5
+   * - ``disp_*`` hold slack without buffers, median (ps)
+     - -23.8
+     - -25.0
+     - -30.7
+     - -31.5
+     - -30.3
+
+The SRAM clocks (run 17) account for the ``disp_*`` rise. The clock buffers
+of the two staging SRAMs hung on the leaf nets of ``clkbuf_leaf_17_clk`` and
+``clkbuf_leaf_13_clk`` in release 1.0. They are now fed from the input and
+the output of ``clkbuf_2_0__f_clk``, the branch that clocks the dispatch
+queue (``u_queue.skid``, ``u_queue.entry``), the ``u_regs`` registers and
+part of the gather sequencer. The extra load delays that branch by 5.6 ps at
+FF, and the 55 registers that capture ``disp_*`` are clocked 5.2 to 8.4 ps
+later than in run 13 (median 5.3 ps). The reference register of the port
+delays moved 1.2 ps earlier, from 113.4 to 112.2 ps. With a 0 ps minimum
+input delay the dispatch paths fall 6.5 ps further short of hold than in
+release 1.0, and in run 17, 46 of the 49 ``disp_instr`` bits gained a
+buffer. The ``rf_rd_*`` and ``ahb_*`` capture registers kept their clock
+(median change 0.0 ps).
+
+The split repair (run 18) accounts for the ``rf_rd_*`` rise. In release 1.0
+the repair after the tree put a bit's buffers between the port and its input
+buffer, where one chain serves every load of the bit. The setup repair that
+now runs first also repaired hold at 77 ends of its own and inserted 54
+buffers, 45 of them on ``rf_rd_data``. Of these, 42 sit behind the input
+buffer, most of them in front of a single ``u_gather.capture_data`` or
+``u_gather.queue`` register. The hold repair then built the shared chain for
+the other loads as before. Bits with buffers on both sides of the input
+buffer went from 28 to 87, the repair after global routing placed 146
+buffers behind the input buffers instead of 90, and 74 bits gained buffers
+while 12 lost some. The hold repair itself put about as many buffers behind
+the input buffers as in run 17 (115 against 105), so the setup guard moved few
+of them, if any. Run 18 changed the order of the repairs and the guard together,
+and they were not tried apart.
+
+The margins of run 19 took 38 port buffers back (27 on ``rf_rd_*``, 14 on
+``disp_*``), and the ECO added no port buffer in either release. The sum
+over the runs is -15 + 67 + 88 - 38 = +102. The restitch of run 16 changed
+neither the clock nor the logic of the ``rf_rd_*``, ``disp_*`` and ``ahb_*``
+paths, and its -15 buffers show how far two builds of the same port paths
+can differ. Steps of that size are within the spread of one build.
+
+Each change was built once, and the spread between builds was not measured
+beyond run 16. Why the setup repair repairs hold at some ends was not
+followed into the repair itself, and nothing was changed to recover these
+buffers.
+
+Next power recovery
+-------------------
+
+The first item of the next power recovery is the scan enable. The flow's
+functional session times ``scan_en`` against the 470 ps input budget of the
+other ports, while sign-off holds it at 0 in functional mode and gives it
+10 ns in shift mode. Setup repair therefore builds its buffer tree for a
+budget that no mode has, and 421 of the 2.54% SLVT cells of run 20 sit in
+that tree. Run 21 made the path false in the flow and moved the SLVT cells
+into logic instead, so the fix needs its own run. The flow is frozen in
+release 1.2, whose change is metal-only, so this waits for a release that
+builds the layout again.

@@ -7,7 +7,8 @@ SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
 figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
-writes runs/signoff.csv with ``--record``; it holds the figures of run 20.
+writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
+release 1.1 (``sme``) and of run 23 for release 1.2 (``sme_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -217,5 +218,15 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 20.
      - 0
      - +12.4 (sign-off); 1,972 hold buffers
      - 18, then 9 after repair (free tracks)
+     - 0
+     - 6,217
+   * - ``23_spare_eco``
+     - 0db8c0c
+     - spare-cell ECO on run 20's final database, sign-off of
+       ``signoff/sme_eco.toml`` with ``--record``, PASS
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - none: 28 nets routed again, one neighbour moved
      - 0
      - 6,217

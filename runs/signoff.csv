@@ -22,3 +22,26 @@ sme,setup_slack_ns,0.064737
 sme,synth_cells,28552
 sme,timed_endpoints,43478
 sme,wire_length_um,230536
+sme_eco,bench_chain_interval_r4_aligned,4
+sme_eco,bench_chain_interval_r4_unaligned,4
+sme_eco,bench_chain_interval_r5_aligned,5
+sme_eco,bench_chain_interval_r5_unaligned,5
+sme_eco,bench_channels,4
+sme_eco,bench_cycles,2514
+sme_eco,bench_issue_interval_cycles,8
+sme_eco,bench_macs_per_cycle,32
+sme_eco,bench_stall_credit_cycles,0
+sme_eco,bench_writeback_interval_cycles,8
+sme_eco,cell_area_um2,6217.47
+sme_eco,core_area_um2,18501.3
+sme_eco,die_area_um2,19106.1
+sme_eco,excepted_endpoints,1400
+sme_eco,exceptions,13
+sme_eco,hold_slack_ns,0.012428
+sme_eco,max_delays_ns,3.4375
+sme_eco,period_ns,0.9375
+sme_eco,power_mw,63.3706
+sme_eco,setup_slack_ns,0.064737
+sme_eco,synth_cells,28535
+sme_eco,timed_endpoints,43478
+sme_eco,wire_length_um,231026

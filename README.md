@@ -17,59 +17,91 @@ an AHB-Lite slave on a 400 MHz fabric clock. The block is built flat in ASAP7 at
 |---|---|---|---|
 | 1.0 | c7c458e | run 15, `runs/15_release_1_0.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
 | 1.1 | e5bb857 | run 22, `runs/22_release_1_1.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
+| 1.2 | not yet released | run 24, pending | signed off in run 23 (SIGNOFF PASS); release run pending |
 
-Release 1.1 recovers hold buffers with the RTL unchanged: 1,972 instead of
-7,634. Its figures below come from run 20, the whole sign-off with
-`--record` (`runs/20_signoff_record.rst`), and the release run 22 repeats
-every one of them. Release 1.0's figures are those of runs 13 and 15. Figures that rest
-on the SRAM macros are estimates: the kit's macros have one typical Liberty
-view, taken at every corner with a 10% derate.
+Release 1.2 is a metal-only ECO on release 1.1's routed database. The
+register handshake now closes across a fabric reset at any ratio of the core
+clock to the fabric clock, so the chip's clock control may slow `clk`
+freely, and `ID` reads version 1. Twelve spare gates joined the logic and 29
+nets were routed again; no cell was added, moved or removed. Its figures
+below come from run 23, the sign-off of `signoff/sme_eco.toml` with
+`--record` (`runs/23_spare_eco.rst`). Release 1.1's figures come from run 20
+and its release run 22, release 1.0's from runs 13 and 15. Figures that
+rest on the SRAM macros are estimates: the kit's macros have one typical
+Liberty view, taken at every corner with a 10% derate.
 
 ## Targets and results
 
-| Target | Limit | Release 1.1 (run 20) | Release 1.0 (run 13) | Source |
-|---|---|---|---|---|
-| Core clock, setup at SS (func) | 937.5 ps, slack >= 0 | +64.7 ps | +28.9 ps | sign-off `slack` |
-| Core clock, setup at TT and FF (func) | slack >= 0 | +203.5 ps, +260.8 ps | +187.3 ps, +248.4 ps | sign-off `slack` |
-| Hold at FF (func and shift) | slack >= 0 | +12.4 ps (SS +32.2 ps) | +12.4 ps (SS +36.2 ps) | sign-off `slack` |
-| Shift mode, setup at SS and FF | 10 ns, slack >= 0 | +1.80 ns, +2.16 ns | +1.82 ns, +2.16 ns | sign-off `slack` |
-| Fabric clock, setup and hold | 2.5 ns | met | met | sign-off `slack` |
-| Clock insertion delay, SS | <= 350 ps | 202.3 ps mean; 225.6 ps latest (own script) | 201.1 ps; 225.9 ps | sign-off, `make clock-tree` |
-| Clock skew, SS | <= 80 ps | 38.0 ps; 40.5 ps spread (own script) | 37.0 ps; 40.5 ps | sign-off, `make clock-tree` |
-| Hold buffers | at most 2,500 (release 1.1) | 1,972: 160 um2, 626 uW per instance, 20.0 mW over 32 | 7,634: 597 um2, 1,080 uW, 34.5 mW | `make hold-buffers` |
-| Vt mix at sign-off | SLVT <= 28%, RVT >= 35% of cells | SLVT 2.54%, LVT 6.06%, RVT 91.39% | SLVT 0.69%, RVT 94.39% | `make vt-mix` |
-| Vt mix at first closure (run 07) | as above | SLVT 1.29%, RVT 93.19% | same | `make vt-mix` |
-| TT leakage | report | 19.96 uW cells, 773.4 uW SRAMs (estimate) | 12.38 uW, 773.4 uW | `make leakage-tt` |
-| TT leakage at first closure (run 07) | report | 15.15 uW cells | same | `make leakage-tt` |
-| Static IR drop per rail | <= 3% | 1.41% VDD, 1.21% VSS | 1.41% VDD, 1.27% VSS | sign-off `ir` |
-| Issue interval, independent R = 8 | <= 8.0 cycles | 8.0 | 8.0 | bench `test=workload` |
-| MACs per cycle | 32 at 4 channels | 32.0 | 32.0 | bench `test=workload` |
-| Dependent chains, R = 4 and R = 5 | one every R cycles | 4.0 and 5.0 | 4.0 and 5.0 | bench `test=chains` |
-| DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass | sign-off `drc`, `lvs` |
-| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
-| Placed cells | about 48,000 planned | 33,474 with 468 spares | 39,098 with 468 spares | sign-off `placement` |
-| Utilization | 54% at the start | 53.7% at floorplan, 55.5% placed, 56.9% routed | 53.7%, 55.5%, 59.3% | `make check-floorplan`, sign-off `placement` |
-| Die | at most 19,110 um2, 1.5 : 1 | 112.86 x 169.29 um, 19,106 um2 | same | sign-off `goals` |
-| Power at TT, workload | report | 63.45 mW, of which 47.57 mW SRAMs (estimate) | 63.80 mW | sign-off `power` |
-| Global routing | no overflow short of tracks | 18 tracks, 9 after repair, all on free tracks; 0 router violations | 10, then 1 | flow logs, sign-off `routing` |
+| Target | Limit | Release 1.2 (run 23) | Release 1.1 (run 20) | Release 1.0 (run 13) | Source |
+|---|---|---|---|---|---|
+| Core clock, setup at SS (func) | 937.5 ps, slack >= 0 | +64.7 ps | +64.7 ps | +28.9 ps | sign-off `slack` |
+| Core clock, setup at TT and FF (func) | slack >= 0 | +203.6 ps, +259.5 ps | +203.5 ps, +260.8 ps | +187.3 ps, +248.4 ps | sign-off `slack` |
+| Hold at FF (func and shift) | slack >= 0 | +12.4 ps (SS +32.2 ps) | +12.4 ps (SS +32.2 ps) | +12.4 ps (SS +36.2 ps) | sign-off `slack` |
+| Shift mode, setup at SS and FF | 10 ns, slack >= 0 | +1.80 ns, +2.16 ns | +1.80 ns, +2.16 ns | +1.82 ns, +2.16 ns | sign-off `slack` |
+| Fabric clock, setup and hold | 2.5 ns | met | met | met | sign-off `slack` |
+| Clock ratio (release 1.2) | any ratio of `clk` to `hclk` while `clk` runs | handshake cases pass at 0.9375 to 100 ns, 30 of 30 on RTL and on the final netlist | needs `clk` of at least a third of `hclk`'s rate; hangs at 10, 25 and 100 ns | same as 1.1 | `make eco-cases`, `make eco-cases-netlist`, `make eco-cases-frozen` |
+| Core register read, 937.5 ps | at most one `hclk` cycle longer (release 1.2) | 6 wait states; 8 at most back to back | 6; 7 at most back to back | 6 | bench start-up, `test=ratio_back_to_back` |
+| Clock insertion delay, SS | <= 350 ps | 202.3 ps mean; 225.9 ps latest (own script) | 202.3 ps mean; 225.6 ps latest (own script) | 201.1 ps; 225.9 ps | sign-off, `make clock-tree` |
+| Clock skew, SS | <= 80 ps | 38.3 ps; 40.8 ps spread (own script) | 38.0 ps; 40.5 ps spread (own script) | 37.0 ps; 40.5 ps | sign-off, `make clock-tree` |
+| Hold buffers | at most 2,500 (release 1.1) | 1,972: 160 um2, 625 uW per instance, 20.0 mW over 32 | 1,972: 160 um2, 626 uW per instance, 20.0 mW over 32 | 7,634: 597 um2, 1,080 uW, 34.5 mW | `make hold-buffers` |
+| Vt mix at sign-off | SLVT <= 28%, RVT >= 35% of cells | SLVT 2.54%, LVT 6.06%, RVT 91.39% | SLVT 2.54%, LVT 6.06%, RVT 91.39% | SLVT 0.69%, RVT 94.39% | `make vt-mix` |
+| Vt mix at first closure (run 07) | as above | same | SLVT 1.29%, RVT 93.19% | same | `make vt-mix` |
+| TT leakage | report | 19.96 uW cells, 773.4 uW SRAMs (estimate) | 19.96 uW cells, 773.4 uW SRAMs (estimate) | 12.38 uW, 773.4 uW | `make leakage-tt` |
+| TT leakage at first closure (run 07) | report | same | 15.15 uW cells | same | `make leakage-tt` |
+| Static IR drop per rail | <= 3% | 1.41% VDD, 1.21% VSS | 1.41% VDD, 1.21% VSS | 1.41% VDD, 1.27% VSS | sign-off `ir` |
+| Issue interval, independent R = 8 | <= 8.0 cycles | 8.0 | 8.0 | 8.0 | bench `test=workload` |
+| MACs per cycle | 32 at 4 channels | 32.0 | 32.0 | 32.0 | bench `test=workload` |
+| Dependent chains, R = 4 and R = 5 | one every R cycles | 4.0 and 5.0 | 4.0 and 5.0 | 4.0 and 5.0 | bench `test=chains` |
+| DRC, LVS | no error beyond a stock block's | 0, pass | 0, pass | 0, pass | sign-off `drc`, `lvs` |
+| Coverage | 90% of lines and branches | 100%, 100% | 100%, 100% | 100%, 100% | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off `mutants` |
+| Placed cells | about 48,000 planned | 33,474 with 468 spares, 12 of them now in the logic | 33,474 with 468 spares | 39,098 with 468 spares | sign-off `placement` |
+| Utilization | 54% at the start | as release 1.1 | 53.7% at floorplan, 55.5% placed, 56.9% routed | 53.7%, 55.5%, 59.3% | `make check-floorplan`, sign-off `placement` |
+| Die | at most 19,110 um2, 1.5 : 1 | same | 112.86 x 169.29 um, 19,106 um2 | same | sign-off `goals` |
+| Power at TT, workload | report | 63.37 mW, of which 47.57 mW SRAMs (estimate) | 63.45 mW, of which 47.57 mW SRAMs (estimate) | 63.80 mW | sign-off `power` |
+| Global routing | no overflow short of tracks | 29 nets routed again by the ECO; 0 router violations | 18 tracks, 9 after repair, all on free tracks; 0 router violations | 10, then 1 | flow logs, sign-off `routing` |
+| Metal-only change (release 1.2) | no cell added, removed or moved; M8 and M9 unchanged | 0 added, 0 removed, 0 moved, 0 resized; frozen 10 of 10 | n/a | n/a | sign-off `frozen`, `goals` |
 
 ## State
 
-Release 1.1 is commit e5bb857. Its flow is that of commit a3dd043, which
-run 20 signed off with `--record` (SIGNOFF PASS, 29 passed), with every own
-check, `make check-views-sdc` and `make hold-buffers` passing on the same
-database. On a fresh clone of e5bb857 (run 22), `make signoff` passed
-(SIGNOFF PASS, 30 passed, `record` 25 of 25; every own check, the written
-constraints and the hold-buffer report) in 31 minutes,
-`signoff run signoff/sme.toml --release` passed in 16 minutes, and
-`make ci` passed 7 of 7 steps; from an empty folder, on a fresh clone of
-commit 1107fbd, it took 6 minutes. The DRC and mutant checks of seeds 2 to 5
-passed too. The commits after e5bb857 add records and tests only.
-`signoff/pending` is empty: the target of at most 2,500 hold buffers is
-met, and no locked limit misstates the requirements.
+Release 1.2 was signed off in run 23 on commit 0db8c0c:
+`signoff run signoff/sme_eco.toml --record` gave SIGNOFF PASS (30
+passed), and every own check passed on the ECO's database and the patched
+copy (`make checks`, `make check-views`, `make check-views-sdc`,
+`make hold-buffers`, `make eco-equiv`, and the handshake cases of
+`make eco-cases`, `make eco-cases-netlist` and `make eco-cases-frozen`).
+The release run from a fresh clone is pending. `signoff/pending` is empty,
+and no locked limit misstates the requirements.
 
-Release 1.1 changes the flow only. Since release 1.0:
+Release 1.2 changes wires only. Release 1.1's RTL, bench, constraints and
+flow scripts stay as they were, so `make` still builds its database and
+`signoff/sme.toml` still signs it off. In `eco/`:
+
+- `rtl.patch` fixes the register handshake: a raised request falls only on
+  its own acknowledge or while the core is in reset, the next access loads
+  its fields only once the request and the synchronized acknowledge are
+  low, and the acknowledge synchronizers run through the fabric reset.
+  `ID` bits 7:4 read 1. `tb.patch` names the version in the bench and adds
+  five handshake cases. Make applies both to a copy under `build/patched`.
+- `spare_eco.tcl` is the ECO stage on release 1.1's final database. It
+  finds every net by query, joins the nearest free spare of each type
+  (clusters r07c00 to r07c02, 11 to 25 um from the logic), ties the fabric
+  reset input of the acknowledge synchronizers low, and routes the touched
+  nets again. It takes under a minute.
+- `signoff/sme_eco.toml` signs it off with the same locked limits, a
+  `[frozen]` table against release 1.1's DEF, and goals of no cell added,
+  removed or moved. The hand-off views now come from this database.
+
+The specification (Registers and handshake, Functional ECO) and the
+interface document state the handshake across a fabric reset, the wait a
+transfer may see and what happens to a write caught by the reset. The
+integration notes drop the clock-ratio requirement for release 1.2. Review
+findings D1 to D5 in `doc/design_review.rst` give the test or run of each
+point of the plan.
+
+Release 1.1 is commit e5bb857, signed off in run 20 and released from a
+fresh clone in run 22 (`make signoff`, `--release` and `make ci` passed).
+It changes the flow only. Since release 1.0:
 
 - The scan chains are stitched again on the built clock tree, with the
   flops of one leaf consecutive, so 372 links cross leaves instead of
@@ -97,40 +129,43 @@ Open, and known:
 - The planned size of 48,000 placed cells was not reached. With `CHANNELS`
   at its largest value of 4 the block places 33,006 cells besides its 468
   spares, and the planned size is not padded.
-- Ports carry 1,095 of the 1,972 hold buffers, up from 993 in release 1.0;
-  the rise was not traced. They stay, because they come from the 0 ps
-  minimum input delay of the port budgets. The integration notes give what
-  a stated minimum input delay would save (Hold buffers).
+- Ports carry 1,095 of the 1,972 hold buffers, up from 993 in release 1.0.
+  They come from the 0 ps minimum input delay of the port budgets, and
+  the integration notes give what a stated minimum input delay would save
+  (Hold buffers). The rise is traced in `runs/16_hold_recovery.rst`: the
+  SRAM clock feed added 55 on `disp_*`, the split repair 83 on `rf_rd_*`,
+  and the smaller margins took 38 back.
 - Cell leakage at TT rose from 12.38 to 19.96 uW, and SLVT from 0.69% to
-  2.54% of the cells. The restitch alone gave 2.03% SLVT (run 16): the scan
-  wire between flops grew from 14.7 to 26.0 mm on the flops' only outputs.
-  Of the 851 SLVT cells, 421 are setup-repair buffers in the `scan_en`
-  tree, which the flow's functional session times against the 470 ps input
-  budget. Making that path false in the flow (run 21) moved the SLVT cells
-  into logic rather than removing them, and was not kept. The cost is
-  7.6 uW per instance, against 454 uW saved in hold buffers.
+  2.54% of the cells, in release 1.1. Of the 851 SLVT cells, 421 are
+  setup-repair buffers in the `scan_en` tree, which the flow's functional
+  session times against the 470 ps input budget that sign-off never
+  applies to it. This is the first item of the next power recovery; run 21
+  showed that a false path alone moves the SLVT cells into logic. The
+  layout is frozen in release 1.2.
 - The repair after the tree works to 13 ps, less than the worst gap of its
   placement estimate (-24.3 ps on a port path in run 19). Every end is
   timed again and repaired to 13 ps after global routing, whose worst gap
   is -10.0 ps.
-- Sign-off's `mutants` check still counts the six port-invisible
-  survivors of release 1.0 where its draw holds them (two in the default
-  draw), because it runs only the main testbench, which cannot see inside
-  the block. Each of them fails `make whitebox`, and sign-off's `faults`
-  check shows that. The draws of seeds 4 and 5 left four more: three now
-  fail the white-box check (a counter's carry, a counter's high bit, the
-  feeder's word gate), and one, the stall-tile event register kept out of
-  reset, cannot differ from the reset value in functional mode and has no
-  test (`runs/22_release_1_1.rst`).
-- The register handshake needs the core clock at no less than a third of
-  the fabric clock's rate; below it, a one-cycle fabric reset can hang the
-  slave. The integration notes make this a requirement on the chip's clock
-  control.
+- Sign-off's `mutants` check still counts the port-invisible survivors of
+  release 1.0 where its draw holds them, because it runs only the main
+  testbench, which cannot see inside the block. Each of them fails
+  `make whitebox`, and sign-off's `faults` check shows that. The
+  stall-tile event register kept out of reset (seed 5) cannot differ from
+  the reset value in functional mode and has no test
+  (`runs/22_release_1_1.rst`).
+- Release 1.1's planted early request is not planted in release 1.2's
+  configuration. The slave now loads an access only once the acknowledge
+  is low, so the request's own wait on it changes nothing; no formal proof
+  backs that reading (`runs/23_spare_eco.rst`).
+- Release 1.1 itself still needs the core clock at no less than a third of
+  the fabric clock's rate; release 1.2 does not.
 
 The RTL was frozen at commit 442a787. From there on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit
 message. One has been made since: commit f7f9e7a asserts the core reset on
-the clock (review finding R14). Release 1.1 changed no RTL.
+the clock (review finding R14). Release 1.1 changed no RTL, and release
+1.2 changes it only as the patch `eco/rtl.patch`, for the clock-ratio hang
+that the integration notes of release 1.1 had made a chip requirement.
 
 ## Building
 
@@ -141,13 +176,14 @@ equivalence tools (named in `tools/README.rst`), OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its placed-design check; equivalence of the placed netlist with the RTL; sign-off's early run on the placed DEF; the floorplan check; the flow to the final database and the chain rules on its netlist. Its last line counts the steps passed and failed. |
-| `make` | Every stage from synthesis to the hand-off views (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, `views`) under `build/`, ending with `make check-views`. A stage is redone when its inputs' content changes. |
-| `make signoff` | The views, then the whole sign-off run, the project's own checks (`make checks`, the white-box check among them), `make check-views-sdc` and `make hold-buffers`. |
-| `make picture` | Draws `doc/sme_layout.png` from the signed-off layout. |
+| `make ci` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its placed-design check; equivalence of the placed netlist with the RTL; sign-off's early run on the placed DEF; the floorplan check; the flow to the final database and the chain rules on its netlist; release 1.2's ECO, its patched design and bench, and its handshake cases. Its last line counts the steps passed and failed. |
+| `make` | Every stage from synthesis to the hand-off views (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, then release 1.2's `spare-eco`, and `views`) under `build/`, ending with `make check-views`. A stage is redone when its inputs' content changes. |
+| `make signoff` | Both releases: `signoff-1.1` runs the whole sign-off of `signoff/sme.toml`, the project's own checks and `make hold-buffers` on release 1.1's database; `signoff-1.2` runs `signoff/sme_eco.toml`, the own checks on the ECO's database and the patched copy, `make check-views-sdc`, `make hold-buffers` and the handshake cases. |
+| `make eco-cases`, `make eco-cases-frozen`, `make eco-cases-netlist` | Release 1.2's handshake cases at six core clock periods: on the patched RTL with the white-box monitor, on release 1.1's RTL (cases 1 and 2 must fail), and on the ECO's final netlist. |
+| `make picture`, `make eco-picture` | Draw `doc/sme_layout.png` from the hand-off layout, and `doc/sme_eco.png` with the ECO's gates and nets marked. |
 | `make hold-buffers`, `make hold-gap`, `make sram-timing` | Reports on the routed block: hold buffers by the end they serve, the gap between the flow's hold estimates and sign-off's, and the SRAM paths with each macro clock's lead. |
 
-The hand-off views land in `build/views`: GDS, LEF, Liberty at SS and FF
+The hand-off views of release 1.2 land in `build/views`: GDS, LEF, Liberty at SS and FF
 with each corner's clock arrival at the reference register, netlist, SPEF at
 SS and FF, the constraints of each mode as sign-off reads them, and the scan
 chain order.
