@@ -248,7 +248,7 @@ signoff-1.2: $(BUILD)/views/sme.lef $(PATCHED_SYNTH)/sme.v
 	$(MAKE) --no-print-directory check-views-sdc VIEWS_SIGNOFF=$(BUILD)/signoff-eco/report.json || status=1; \
 	$(MAKE) --no-print-directory hold-buffers $(ECO_CHECK_SETTINGS) \
 	  HOLD_ACTIVITY=$(BUILD)/signoff-eco/activity/activity.tcl || status=1; \
-	$(MAKE) --no-print-directory eco-equiv eco-cases eco-cases-frozen eco-cases-netlist || status=1; \
+	$(MAKE) --no-print-directory eco-equiv eco-cases eco-cases-frozen eco-cases-netlist eco-four-phase || status=1; \
 	exit $$status
 
 # CHECKS AND CI

@@ -136,3 +136,65 @@ eco-trace: $(ECO_FROZEN_OUT)/sme_tb.sv $(SIM_CELLS)/asap7_R.v
 	awk '/^TRACE ---- fabric reset/ { block = "" } /^TRACE/ { block = block $$0 "\n" } /^BENCH FAIL/ { printf "%s%s\n", block, $$0; exit }' \
 	  $(ECO_CASES_OUT)/trace.log > $(ECO_CASES_OUT)/trace.txt
 	cat $(ECO_CASES_OUT)/trace.txt
+
+# RANDOM PROBE
+# eco/handshake_random.sv on the patched RTL: transfers back to back under random core and fabric resets, eight
+# seeds at each core period. eco-four-phase judges hangs, the data of ID and FSTAT reads, and the four-phase rule
+# (a request rises only once the synchronized acknowledge is low); it is the test of release 1.1's planted early
+# request. eco-random-monitor runs the same draws with the white-box monitor bound, whose load rule is stricter.
+ECO_RANDOM_SEEDS := 1 2 3 4 5 6 7 8
+ECO_RANDOM_SECONDS := 120
+ECO_RANDOM_RUNS := $(foreach period,$(ECO_CASE_PERIODS),$(addprefix $(period)-,$(ECO_RANDOM_SEEDS)))
+ECO_RANDOM_OUT := $(ECO_CASES_OUT)/random
+ECO_RANDOM_MONITOR_OUT := $(ECO_CASES_OUT)/random_monitor
+ECO_RANDOM_SOURCES = $(SIM_CELLS)/asap7_R.v $(PATCHED_RTL_FILES) $(MACRO_MODELS) eco/handshake_random.sv
+
+# $(call eco_random,KEY,EXTRA SOURCES,MONITOR): one draw into the log beside $@ and one item in $@. A run passes
+# only with RANDOM PASS, exit 0 and, where the monitor is bound, its summary without faults. A crash, a time-out
+# or a run without a verdict fails.
+define eco_random
+	mkdir -p $(@D)
+	rm -f $@ $(@:.items=.log)
+	log=$(@:.items=.log); \
+	period=$(firstword $(subst -, ,$*)); seed=$(lastword $(subst -, ,$*)); \
+	status=0; \
+	timeout $(ECO_RANDOM_SECONDS) $(call simulate,handshake_random,$(ECO_RANDOM_SOURCES) $(2)) +seed=$$seed \
+	  +period_ns=$$period > $$log 2>&1 || status=$$?; \
+	counts=$$(sed -n 's/^random: //p' $$log); \
+	faults=$$(sed -n 's/^HANDSHAKE MONITOR.*, \([0-9]*\) faults at .*/\1/p' $$log); \
+	first=$$(grep -m1 -o 'HANDSHAKE FAIL at .*' $$log | tr '\t' ' ' || true); \
+	if [ $$status -eq 124 ]; then \
+	  item=FAIL; reason="no result after $(ECO_RANDOM_SECONDS) s"; \
+	elif grep -q '^RANDOM FAIL' $$log; then \
+	  item=FAIL; reason="$$(sed -n 's/^RANDOM FAIL: //p' $$log); $$counts"; \
+	elif ! grep -q '^RANDOM PASS' $$log; then \
+	  item=FAIL; reason="no verdict, status $$status"; \
+	elif [ -n "$(3)" ] && [ -z "$$faults" ]; then \
+	  item=FAIL; reason="no monitor summary, status $$status"; \
+	elif [ -n "$(3)" ] && [ "$$faults" != 0 ]; then \
+	  item=FAIL; reason="monitor $$faults faults, first $$first; $$counts"; \
+	elif [ $$status -ne 0 ]; then \
+	  item=FAIL; reason="RANDOM PASS but status $$status"; \
+	else \
+	  item=PASS; reason="$$counts"; \
+	fi; \
+	printf '%s\t%s\t%s\t%s\n' $$item $(1).$$period.seed$$seed "" "$$reason" > $@
+endef
+
+.PHONY: eco-four-phase eco-random-monitor
+
+$(ECO_RANDOM_OUT)/%.items: FORCE $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	$(call eco_random,eco_four_phase,,)
+
+$(ECO_RANDOM_MONITOR_OUT)/%.items: FORCE $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	$(call eco_random,eco_random_monitor,$(ECO_MONITOR),monitor)
+
+eco-four-phase: $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	rm -rf $(ECO_RANDOM_OUT)
+	$(MAKE) --no-print-directory -j $(ECO_CASE_JOBS) $(ECO_RANDOM_RUNS:%=$(ECO_RANDOM_OUT)/%.items)
+	$(VERDICT) eco_four_phase $(ECO_RANDOM_RUNS:%=$(ECO_RANDOM_OUT)/%.items)
+
+eco-random-monitor: $(PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
+	rm -rf $(ECO_RANDOM_MONITOR_OUT)
+	$(MAKE) --no-print-directory -j $(ECO_CASE_JOBS) $(ECO_RANDOM_RUNS:%=$(ECO_RANDOM_MONITOR_OUT)/%.items)
+	$(VERDICT) eco_random_monitor $(ECO_RANDOM_RUNS:%=$(ECO_RANDOM_MONITOR_OUT)/%.items)

@@ -42,11 +42,12 @@ ci-scan:
 	$(MAKE) --no-print-directory scan-chains
 
 # SPARE-CELL ECO OF RELEASE 1.2
-# The ECO on the final database, the patched design and bench as sign-off reads them, and the handshake cases.
+# The ECO on the final database, the patched design and bench as sign-off reads them, the handshake cases and the
+# random probe's four-phase rule.
 ci-eco:
 	$(MAKE) --no-print-directory spare-eco eco-sources
 	signoff run signoff/sme_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco
-	$(MAKE) --no-print-directory eco-cases
+	$(MAKE) --no-print-directory eco-cases eco-four-phase
 
 # The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
 # design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check

@@ -142,11 +142,20 @@ build = "make eco-sources && patch -d build/patched -p1 < tests/cases/fault_ack_
 command = "make eco-case-fields"
 says = "held fields loaded"
 
+# Release 1.1's planted early request, on the fix: the slave raises the request without waiting for the
+# acknowledge of the last access to fall. A stale acknowledge reaches the slave in the request's wait only after a
+# core reset of a cycle or two has let the core perform an access that the slave ended with ERROR, so the fixed
+# bench cases never see it. The random probe reaches it at a 2.5 ns clk, and its four-phase rule must fail.
+[[fault]]
+name = "request_raised_under_acknowledge"
+build = "make eco-sources && patch -d build/patched -p1 < tests/cases/eco_mutant_reg_req_early.patch"
+command = "make eco-four-phase"
+says = "request raised under acknowledge"
+
 # MUTANT SURVIVORS
 # Mutants that the sign-off draws left standing in release 1.1. They cannot be seen at the ports, or only after
 # 65,536 events of one counter, so the white-box check of the clock gates, the macro layout and the counters must
-# fail on each. Release 1.1's early request is not planted here: the slave now loads an access only once the
-# acknowledge is low, and nothing raises it before the request, so the request's own wait on it changes nothing.
+# fail on each.
 
 [[fault]]
 patch = "tests/cases/mutant_accum_gate_open.patch"
