@@ -10,7 +10,8 @@ constraints, flow scripts, run records and layout picture ahead of release
 1.0 gave R16 to R21. A reading of release 1.0 for the hold-buffer recovery
 gave B1 to B3, and a review of the recovery plan C1 to C5. A reading of the
 plan of release 1.2, the functional ECO of the register handshake, against
-the frozen RTL and the interface gave D1 to D5. The table keeps
+the frozen RTL and the interface gave D1 to D5, and the random probe of the
+handshake that followed its sign-off gave P1 to P3 (run 24). The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -387,7 +388,7 @@ that part of the fix is still without a test.
      - ``make eco-cases`` with ``eco/handshake_monitor.sv``; the sign-off
        fault ``hold_request_load_ungated`` (request held, load ungated)
        fails ``make eco-case-fields``.
-     - Passes (run 23)
+     - Passes (runs 23 and 24)
    * - D2
      - The acknowledge synchronizer was blamed for the hang, but it relearns
        a high acknowledge before the earliest new request.
@@ -400,7 +401,7 @@ that part of the fix is still without a test.
        ``gated_by`` on the acknowledge.
      - The trace in the ECO's run record; ``make eco-cases``; sign-off
        ``crossings`` on the ECO's configuration.
-     - Passes (run 23)
+     - Passes (runs 23 and 24)
    * - D3
      - Version 1 in ``ID`` fails every ID check of the locked bench.
      - Medium
@@ -408,7 +409,7 @@ that part of the fix is still without a test.
        (``ID_VERSION``), set to 1, and changes nothing else of the twelve
        runs.
      - Sign-off ``bench`` and ``gatesim`` on the ECO's configuration.
-     - Passes (run 23)
+     - Passes (runs 23 and 24)
    * - D4
      - "ERROR, then OKAY" fails a correct design that completes a handshake
        at edge 1 or 2 of a core reset.
@@ -417,7 +418,7 @@ that part of the fix is still without a test.
        hang, and the next access after ``FSTAT`` shows the core out of
        reset must end OKAY with its own data.
      - Bench ``test=ratio_core_reset`` at six ``clk`` periods.
-     - Passes (run 23)
+     - Passes (runs 23 and 24)
    * - D5
      - From 0.9375 to 7.5 ns, and in cases 3 to 5, release 1.1 does not
        hang, so those runs cannot show the fix.
@@ -425,4 +426,36 @@ that part of the fix is still without a test.
      - Cases 1 and 2 must fail on release 1.1's RTL at 10, 25 and 100 ns;
        cases 3 to 5 run there as regressions and must pass.
      - ``make eco-cases-frozen``.
-     - Passes (run 23)
+     - Passes (runs 23 and 24)
+   * - P1
+     - Release 1.1's planted early request was left out of release 1.2's
+       faults as unobservable, but a core reset of a cycle or two during
+       an access lets the core perform a transfer that the slave ended
+       with ERROR, and its acknowledge then reaches the next transfer's
+       wait, where the mutant raises the request under it.
+     - Medium
+     - The random probe judges the four-phase rule (a request rises only
+       with the synchronized acknowledge low), and the mutant is planted
+       again with the probe as its command.
+     - ``make eco-four-phase``; sign-off ``faults``
+       (``request_raised_under_acknowledge``) on the ECO's configuration.
+     - Passes (run 24)
+   * - P2
+     - After a core reset the slave may load the next transfer while the
+       core's request synchronizer still holds the old request, which the
+       white-box monitor's load rule forbids.
+     - Low
+     - No design change: the core's ready is low at each such load, so the
+       core performs nothing until it has seen the request low. The
+       specification states the exception.
+     - ``make eco-random-monitor`` (fails 38 of 48 draws, each fault with
+       the core's ready low).
+     - Open (listed miss)
+   * - P3
+     - The interface said a write ended with ERROR by a core reset could be
+       done only at edge 1 or 2 of the reset; the probe's trace shows one
+       done at the first edges after the release.
+     - Low
+     - The interface document states both cases.
+     - The trace of seed 3 at 2.5 ns in the run record of run 24.
+     - Passes (run 24)

@@ -347,7 +347,9 @@ holds ``ahb_hreadyout`` low until the core answers, which takes several
 core register has 6 wait states. If the core enters reset while the slave
 waits, the transfer ends with ERROR and the core's late answer, if any, is
 discarded. A write that ends with ERROR this way may still have been done,
-at edge 1 or 2 of the core reset. A read that ends OKAY returns the
+at edge 1 or 2 of the core reset, or, when the request reached the core in
+its last reset cycle, at the first edges after the release: the slave sees
+the reset two ``hclk`` cycles late (run 24). A read that ends OKAY returns the
 register's value at the moment the core performed it, even when a core
 reset follows before the slave has taken the answer. The next transfer is
 never answered with an earlier transfer's data. A write to a read-only

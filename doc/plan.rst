@@ -255,11 +255,19 @@ of the two clocks (review findings D1 to D5):
   ``clk`` is. A write whose request was up when the fabric reset came is
   done whole.
 - The slave loads the held fields and toggles the tag only while the
-  request and the synchronized acknowledge are both low. The acknowledge
-  falls only after the core has seen the request low, so at a load both
-  stages of the core's request synchronizer, ``served`` and the
-  acknowledge are low. A transfer that arrives earlier waits in ``LOAD``
-  with ``ahb_hreadyout`` low.
+  request and the synchronized acknowledge are both low, and raises the
+  request only while the synchronized acknowledge is low (the four-phase
+  rule). The acknowledge falls only after the core has seen the request
+  low, so at a load both stages of the core's request synchronizer,
+  ``served`` and the acknowledge are low. A transfer that arrives earlier
+  waits in ``LOAD`` with ``ahb_hreadyout`` low.
+- The exception is a core reset. It clears ``served`` and the acknowledge
+  but not the core's request synchronizer, so once the slave has seen the
+  core in reset and dropped the request, a transfer taken as soon as the
+  core is out of reset may load while that synchronizer still holds the
+  old request. The core's ready is then low, and it performs nothing until
+  it has seen the request low, so the load is never performed under the old
+  request (run 24, from the random probe of ``make eco-random-monitor``).
 - The acknowledge synchronizers run through a fabric reset. Cleared, they
   read an acknowledge that is still up in the core as low for two cycles,
   and a transfer taken in the first cycle after the reset could load its

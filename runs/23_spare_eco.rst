@@ -297,9 +297,11 @@ What failed on the way
   on the ECO's design (run of the first full sign-off): the slave now loads
   an access only once the acknowledge is low, and nothing raises it before
   the request, so the request's own wait on it changes nothing. The fault
-  is not planted in the ECO's configuration; its patch
-  (``tests/cases/eco_mutant_reg_req_early.patch``) stays, and
-  ``hold_request_load_ungated`` tests the rule it stood for.
+  was left out of the ECO's configuration for run 23; its patch
+  (``tests/cases/eco_mutant_reg_req_early.patch``) stayed. That reading was
+  wrong: run 24 (``runs/24_handshake_probe.rst``) found the mutant
+  observable after a short core reset, killed it with a random probe and
+  planted it again.
 - The white-box monitor first failed case 4 on the fix: the slave's tag
   clear, made while both resets are asserted, changed the tag under a
   request that the core's synchronizer still held. With the core in reset
@@ -314,7 +316,8 @@ What failed on the way
 Not checked
 -----------
 
-- No formal proof shows that the early-request mutant is unobservable in
-  release 1.2; the reasoning above is the only argument.
+- No formal proof showed that the early-request mutant is unobservable in
+  release 1.2; the reasoning above was the only argument, and run 24 shows
+  it wrong.
 - The first mechanism of the hang (``served`` kept set) was not seen at a
   hang point of the traced runs.

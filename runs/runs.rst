@@ -8,7 +8,8 @@ figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
 writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
-release 1.1 (``sme``) and of run 23 for release 1.2 (``sme_eco``).
+release 1.1 (``sme``) and of runs 23 and 24, whose figures are equal, for
+release 1.2 (``sme_eco``).
 
 .. list-table::
    :header-rows: 1
@@ -228,5 +229,16 @@ release 1.1 (``sme``) and of run 23 for release 1.2 (``sme_eco``).
      - 0
      - +12.4 (sign-off); 1,972 hold buffers
      - none: 28 nets routed again, one neighbour moved
+     - 0
+     - 6,217
+   * - ``24_handshake_probe``
+     - 2224d8c
+     - random probe of the handshake; release 1.1's early request planted
+       again; sign-off of ``signoff/sme_eco.toml`` with ``--record``, PASS
+       (faults 15 of 15)
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - none: run 23's layout
      - 0
      - 6,217

@@ -25,21 +25,23 @@ clock to the fabric clock, so the chip's clock control may slow `clk`
 freely, and `ID` reads version 1. Twelve spare gates joined the logic and 29
 nets were routed again; no cell was added, moved or removed. Its figures
 below come from run 23, the sign-off of `signoff/sme_eco.toml` with
-`--record` (`runs/23_spare_eco.rst`). Release 1.1's figures come from run 20
+`--record` (`runs/23_spare_eco.rst`), which run 24 repeated on the same
+layout with equal figures after release 1.1's early request was planted
+again (`runs/24_handshake_probe.rst`). Release 1.1's figures come from run 20
 and its release run 22, release 1.0's from runs 13 and 15. Figures that
 rest on the SRAM macros are estimates: the kit's macros have one typical
 Liberty view, taken at every corner with a 10% derate.
 
 ## Targets and results
 
-| Target | Limit | Release 1.2 (run 23) | Release 1.1 (run 20) | Release 1.0 (run 13) | Source |
+| Target | Limit | Release 1.2 (runs 23 and 24) | Release 1.1 (run 20) | Release 1.0 (run 13) | Source |
 |---|---|---|---|---|---|
 | Core clock, setup at SS (func) | 937.5 ps, slack >= 0 | +64.7 ps | +64.7 ps | +28.9 ps | sign-off `slack` |
 | Core clock, setup at TT and FF (func) | slack >= 0 | +203.6 ps, +259.5 ps | +203.5 ps, +260.8 ps | +187.3 ps, +248.4 ps | sign-off `slack` |
 | Hold at FF (func and shift) | slack >= 0 | +12.4 ps (SS +32.2 ps) | +12.4 ps (SS +32.2 ps) | +12.4 ps (SS +36.2 ps) | sign-off `slack` |
 | Shift mode, setup at SS and FF | 10 ns, slack >= 0 | +1.80 ns, +2.16 ns | +1.80 ns, +2.16 ns | +1.82 ns, +2.16 ns | sign-off `slack` |
 | Fabric clock, setup and hold | 2.5 ns | met | met | met | sign-off `slack` |
-| Clock ratio (release 1.2) | any ratio of `clk` to `hclk` while `clk` runs | handshake cases pass at 0.9375 to 100 ns, 30 of 30 on RTL and on the final netlist | needs `clk` of at least a third of `hclk`'s rate; hangs at 10, 25 and 100 ns | same as 1.1 | `make eco-cases`, `make eco-cases-netlist`, `make eco-cases-frozen` |
+| Clock ratio (release 1.2) | any ratio of `clk` to `hclk` while `clk` runs | handshake cases pass at 0.9375 to 100 ns, 30 of 30 on RTL and on the final netlist; random probe 48 of 48 on RTL (run 24) | needs `clk` of at least a third of `hclk`'s rate; hangs at 10, 25 and 100 ns | same as 1.1 | `make eco-cases`, `make eco-cases-netlist`, `make eco-cases-frozen`, `make eco-four-phase` |
 | Core register read, 937.5 ps | at most one `hclk` cycle longer (release 1.2) | 6 wait states; 8 at most back to back | 6; 7 at most back to back | 6 | bench start-up, `test=ratio_back_to_back` |
 | Clock insertion delay, SS | <= 350 ps | 202.3 ps mean; 225.9 ps latest (own script) | 202.3 ps mean; 225.6 ps latest (own script) | 201.1 ps; 225.9 ps | sign-off, `make clock-tree` |
 | Clock skew, SS | <= 80 ps | 38.3 ps; 40.8 ps spread (own script) | 38.0 ps; 40.5 ps spread (own script) | 37.0 ps; 40.5 ps | sign-off, `make clock-tree` |
@@ -70,8 +72,13 @@ passed), and every own check passed on the ECO's database and the patched
 copy (`make checks`, `make check-views`, `make check-views-sdc`,
 `make hold-buffers`, `make eco-equiv`, and the handshake cases of
 `make eco-cases`, `make eco-cases-netlist` and `make eco-cases-frozen`).
-The release run from a fresh clone is pending. `signoff/pending` is empty,
-and no locked limit misstates the requirements.
+Run 24, on commit 2224d8c, found release 1.1's planted early request
+observable after a short core reset, planted it again with a random probe
+of the handshake (`make eco-four-phase`) that kills it, and signed off
+again with `--record`: SIGNOFF PASS, faults 15 of 15, every figure equal
+to run 23's. The release run from a fresh clone is pending.
+`signoff/pending` is empty, and no locked limit misstates the
+requirements.
 
 Release 1.2 changes wires only. Release 1.1's RTL, bench, constraints and
 flow scripts stay as they were, so `make` still builds its database and
@@ -153,10 +160,15 @@ Open, and known:
   stall-tile event register kept out of reset (seed 5) cannot differ from
   the reset value in functional mode and has no test
   (`runs/22_release_1_1.rst`).
-- Release 1.1's planted early request is not planted in release 1.2's
-  configuration. The slave now loads an access only once the acknowledge
-  is low, so the request's own wait on it changes nothing; no formal proof
-  backs that reading (`runs/23_spare_eco.rst`).
+- The white-box monitor of the handshake cases fails the random probe
+  (`make eco-random-monitor`, 38 of 48 draws, a listed miss, finding P2):
+  after a core reset the slave may load the next transfer while the core's
+  request synchronizer still holds the old request. Each of the 205 such
+  loads came with the core's ready low, so nothing was performed from
+  them, and the design is unchanged (`runs/24_handshake_probe.rst`).
+- The equivalence checker's trace of the early-request mutant
+  (`make eco-mutant-equiv`) does not reproduce in simulation; the probe's
+  trace shows the difference instead. The probe runs on RTL only.
 - Release 1.1 itself still needs the core clock at no less than a third of
   the fabric clock's rate; release 1.2 does not.
 
@@ -176,10 +188,12 @@ equivalence tools (named in `tools/README.rst`), OpenROAD-flow-scripts in
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its placed-design check; equivalence of the placed netlist with the RTL; sign-off's early run on the placed DEF; the floorplan check; the flow to the final database and the chain rules on its netlist; release 1.2's ECO, its patched design and bench, and its handshake cases. Its last line counts the steps passed and failed. |
+| `make ci` | The test command, run by CI: sign-off's lock, design, bench, coverage and mutant checks; the flow through global placement with its placed-design check; equivalence of the placed netlist with the RTL; sign-off's early run on the placed DEF; the floorplan check; the flow to the final database and the chain rules on its netlist; release 1.2's ECO, its patched design and bench, its handshake cases and the random probe's four-phase rule. Its last line counts the steps passed and failed. |
 | `make` | Every stage from synthesis to the hand-off views (`synth`, `floorplan`, `place`, `cts`, `route`, `final`, `eco`, then release 1.2's `spare-eco`, and `views`) under `build/`, ending with `make check-views`. A stage is redone when its inputs' content changes. |
-| `make signoff` | Both releases: `signoff-1.1` runs the whole sign-off of `signoff/sme.toml`, the project's own checks and `make hold-buffers` on release 1.1's database; `signoff-1.2` runs `signoff/sme_eco.toml`, the own checks on the ECO's database and the patched copy, `make check-views-sdc`, `make hold-buffers` and the handshake cases. |
+| `make signoff` | Both releases: `signoff-1.1` runs the whole sign-off of `signoff/sme.toml`, the project's own checks and `make hold-buffers` on release 1.1's database; `signoff-1.2` runs `signoff/sme_eco.toml`, the own checks on the ECO's database and the patched copy, `make check-views-sdc`, `make hold-buffers`, the handshake cases and `make eco-four-phase`. |
 | `make eco-cases`, `make eco-cases-frozen`, `make eco-cases-netlist` | Release 1.2's handshake cases at six core clock periods: on the patched RTL with the white-box monitor, on release 1.1's RTL (cases 1 and 2 must fail), and on the ECO's final netlist. |
+| `make eco-four-phase`, `make eco-random-monitor` | Release 1.2's random probe (`eco/handshake_random.sv`): 600 transfers under random core and fabric resets, eight seeds at each of the six core periods. `eco-four-phase` judges hangs, ID and FSTAT read data and the four-phase rule; `eco-random-monitor` binds the white-box monitor to the same draws, and fails (a listed miss). |
+| `make eco-mutant-equiv` | Synthesizes the patched copy with a planted change (`ECO_MUTANT_PATCH`) and holds it to the patched RTL from both resets; only a proof passes. |
 | `make picture`, `make eco-picture` | Draw `doc/sme_layout.png` from the hand-off layout, and `doc/sme_eco.png` with the ECO's gates and nets marked. |
 | `make hold-buffers`, `make hold-gap`, `make sram-timing` | Reports on the routed block: hold buffers by the end they serve, the gap between the flow's hold estimates and sign-off's, and the SRAM paths with each macro clock's lead. |
 
