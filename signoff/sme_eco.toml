@@ -152,6 +152,15 @@ build = "make eco-sources && patch -d build/patched -p1 < tests/cases/eco_mutant
 command = "make eco-four-phase"
 says = "request raised under acknowledge"
 
+# Survivor 95 of the release draw of release 1.2: the request no longer holds itself, so a fabric reset drops it as
+# in release 1.1. The main bench runs at 0.9375 ns, where that does no harm; at 10 ns the next access loads under the
+# request that the core's synchronizer still holds, and the monitor must see it.
+[[fault]]
+name = "request_without_hold"
+build = "make eco-sources && patch -d build/patched -p1 < tests/cases/eco_mutant_reg_req_hold.patch"
+command = "make eco-case-fields"
+says = "held fields loaded"
+
 # MUTANT SURVIVORS
 # Mutants that the sign-off draws left standing in release 1.1. They cannot be seen at the ports, or only after
 # 65,536 events of one counter, so the white-box check of the clock gates, the macro layout and the counters must
