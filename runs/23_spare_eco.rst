@@ -286,6 +286,15 @@ hold-buffers`` (1,972 buffers, the same as release 1.1, 625 uW per
 instance in the workload). ``make eco-equiv`` proved the ECO's netlist
 equal to the patched copy in 2 minutes (EQUIVALENT, from both resets).
 
+Run time
+--------
+
+Measured in the release run from a fresh clone (run 25,
+``runs/25_release_1_2.rst``): the ECO script takes 5.5 s of the router's
+time, and the whole stage, with its report, GDS and mode reports, 35 s of
+wall time. The flow from synthesis to release 1.1's final database takes
+250 s of wall time on the same machine.
+
 What failed on the way
 ----------------------
 

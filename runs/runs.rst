@@ -242,3 +242,23 @@ release 1.2 (``sme_eco``).
      - none: run 23's layout
      - 0
      - 6,217
+   * - ``25_release_1_2`` (run 25)
+     - 7a80c21
+     - ``make signoff`` on both releases, then ``--release`` on both
+       configurations, from a fresh clone; all PASS
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - none: run 23's layout, rebuilt
+     - 0
+     - 6,217
+   * - ``25_release_1_2`` (run 26)
+     - 9a307cf
+     - ``--release`` of ``signoff/sme_eco.toml`` with survivor 95 planted,
+       PASS (faults 16 of 16)
+     - +64.7 (sign-off)
+     - 0
+     - +12.4 (sign-off); 1,972 hold buffers
+     - none: run 23's layout
+     - 0
+     - 6,217

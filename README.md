@@ -17,7 +17,7 @@ an AHB-Lite slave on a 400 MHz fabric clock. The block is built flat in ASAP7 at
 |---|---|---|---|
 | 1.0 | c7c458e | run 15, `runs/15_release_1_0.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
 | 1.1 | e5bb857 | run 22, `runs/22_release_1_1.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
-| 1.2 | not yet released | run 24, pending | signed off in run 23 (SIGNOFF PASS); release run pending |
+| 1.2 | 7a80c21; faults of 9a307cf | run 25, `runs/25_release_1_2.rst`; run 26 | SIGNOFF PASS on both configurations, and `--release` PASS on both, from a fresh clone (run 25); `--release` PASS on 9a307cf, which plants one more fault (run 26) |
 
 Release 1.2 is a metal-only ECO on release 1.1's routed database. The
 register handshake now closes across a fabric reset at any ratio of the core
@@ -76,9 +76,18 @@ Run 24, on commit 2224d8c, found release 1.1's planted early request
 observable after a short core reset, planted it again with a random probe
 of the handshake (`make eco-four-phase`) that kills it, and signed off
 again with `--record`: SIGNOFF PASS, faults 15 of 15, every figure equal
-to run 23's. The release run from a fresh clone is pending.
-`signoff/pending` is empty, and no locked limit misstates the
-requirements.
+to run 23's.
+
+Release 1.2 is commit 7a80c21, released in run 25 from a fresh clone:
+`make signoff` (4,345 s) gave SIGNOFF PASS on `signoff/sme.toml` and on
+`signoff/sme_eco.toml`, and every own check passed on both databases, with
+the handshake cases and the random probe; `--release` then passed on both
+configurations (`runs/25_release_1_2.rst`). Its release draw left mutant
+95 standing (the request without its hold term, new in release 1.2's
+logic); commit 9a307cf plants it as a fault, which the 10 ns case catches,
+and `signoff run signoff/sme_eco.toml --release` passed on that commit
+(run 26). @CI@ `signoff/pending` is empty, and no locked limit misstates
+the requirements.
 
 Release 1.2 changes wires only. Release 1.1's RTL, bench, constraints and
 flow scripts stay as they were, so `make` still builds its database and
