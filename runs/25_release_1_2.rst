@@ -132,4 +132,8 @@ on commit 9a307cf, on the database that ``make views`` had built for run
 its survivors, since it runs only the main bench; the fault shows that the
 handshake case catches it. This run was not made from a fresh clone.
 
-@CI@
+CI: ``.ci/run``, with an empty HOME, on a fresh clone of 83a7929 with
+``build/`` linked to an empty folder, passed 8 of 8 steps in 679 s
+(``ci-eco`` 308 s, with the handshake cases and the random probe's 48
+draws). The same run on 368f040, before the probe, passed 8 of 8 in
+642 s.

@@ -86,7 +86,8 @@ configurations (`runs/25_release_1_2.rst`). Its release draw left mutant
 95 standing (the request without its hold term, new in release 1.2's
 logic); commit 9a307cf plants it as a fault, which the 10 ns case catches,
 and `signoff run signoff/sme_eco.toml --release` passed on that commit
-(run 26). @CI@ `signoff/pending` is empty, and no locked limit misstates
+(run 26). `.ci/run` with an empty HOME passed 8 of 8 steps from an empty
+`build/` on a fresh clone of 83a7929, in 679 s. `signoff/pending` is empty, and no locked limit misstates
 the requirements.
 
 Release 1.2 changes wires only. Release 1.1's RTL, bench, constraints and
@@ -168,7 +169,10 @@ Open, and known:
   `make whitebox`, and sign-off's `faults` check shows that. The
   stall-tile event register kept out of reset (seed 5) cannot differ from
   the reset value in functional mode and has no test
-  (`runs/22_release_1_1.rst`).
+  (`runs/22_release_1_1.rst`). In release 1.2 the check also counts
+  survivor 95 (the request without its hold term), which the main bench
+  cannot see at 0.9375 ns; the fault `request_without_hold` shows that the
+  10 ns handshake case catches it (`runs/25_release_1_2.rst`).
 - The white-box monitor of the handshake cases fails the random probe
   (`make eco-random-monitor`, 38 of 48 draws, a listed miss, finding P2):
   after a core reset the slave may load the next transfer while the core's
