@@ -11,6 +11,14 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 THREADS := 8
 SDC_FUNC := constraints/sme_func.sdc
+SDC_SHIFT := constraints/sme_shift.sdc
+# Each mode's constraints are $(SDC_PREFIX)_MODE.sdc.
+SDC_PREFIX := constraints/sme
+FLOW_CONFIG := flow/config.mk
+ECO_SCRIPT := flow/eco.tcl
+HANDOFF_STAGE := spare_eco
+LAYOUT_PICTURE := doc/sme_layout.png
+SYNTH_FILES = $(RTL_FILES)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 RUN_TIME = env time -f '%e s, %M KB' -o $(@D)/runtime.txt
 
@@ -20,8 +28,18 @@ RUN_TIME = env time -f '%e s, %M KB' -o $(@D)/runtime.txt
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 ORFS_WORK := $(BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/sme/base
-ORFS_SETTINGS := DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ORFS_WORK) BUILD=$(BUILD) NUM_CORES=$(THREADS) \
+# GRADES
+# A speed grade is this Makefile run in a build folder of its own, with GRADE set; its file names the settings that
+# differ (GRADE_1200 below).
+ifneq ($(GRADE),)
+include flow/grade_$(GRADE).mk
+endif
+
+ORFS_SETTINGS := DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(ORFS_WORK) BUILD=$(BUILD) NUM_CORES=$(THREADS) \
   DONT_USE_CELLS='$(DONT_USE)' $(ORFS_TOOLS)
+ifneq ($(GRADE),)
+ORFS_SETTINGS += $(GRADE_FLOW_SETTINGS)
+endif
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(ORFS_SETTINGS)
 
 .PHONY: synth floorplan place cts route final eco views clean FORCE
@@ -66,21 +84,21 @@ endef
 
 # SYNTHESIS
 $(BUILD)/stamps/synth: FORCE
-	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH) $(THREADS))
+	$(call stamp,$(DESIGN_JSON) $(SYNTH_FILES) tools/synth.tcl $(SDC_FUNC),$(SYNTH) $(THREADS))
 
 $(BUILD)/synth/sme.v: $(BUILD)/stamps/synth
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	printf '%s\n' $(RTL_FILES) > $(@D)/sources.txt
+	printf '%s\n' $(SYNTH_FILES) > $(@D)/sources.txt
 	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) $(RUN_TIME) \
 	  $(SYNTH) $(@D)/sources.txt $(SDC_FUNC) $(@D) 2>&1 | tee $(@D)/synth.log
 	cat $(@D)/sme.summary.txt
 
 # FLOORPLAN
-FLOORPLAN_INPUTS = $(BUILD)/synth/sme.v $(SDC_FUNC) flow/config.mk flow/pre_floorplan.tcl flow/post_floorplan.tcl \
-  flow/scan_replace.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk
+FLOORPLAN_INPUTS = $(BUILD)/synth/sme.v $(SDC_FUNC) $(FLOW_CONFIG) flow/pre_floorplan.tcl flow/post_floorplan.tcl \
+  flow/scan_replace.tcl flow/floorplan.tcl flow/tapcell.tcl flow/pdn.tcl tools/tools.mk $(GRADE_FLOORPLAN_INPUTS)
 
-$(BUILD)/stamps/floorplan: FORCE $(BUILD)/synth/sme.v
+$(BUILD)/stamps/floorplan: FORCE $(BUILD)/synth/sme.v $(GRADE_PREREQ)
 	$(call stamp,$(FLOORPLAN_INPUTS),$(ORFS_SETTINGS))
 
 $(BUILD)/floorplan/sme.odb: $(BUILD)/stamps/floorplan
@@ -89,9 +107,9 @@ $(BUILD)/floorplan/sme.odb: $(BUILD)/stamps/floorplan
 	$(call keep_stage,2_floorplan)
 
 # PLACEMENT
-PLACE_INPUTS = $(BUILD)/floorplan/sme.odb $(SDC_FUNC) flow/config.mk flow/pins.tcl flow/post_global_place.tcl \
+PLACE_INPUTS = $(BUILD)/floorplan/sme.odb $(SDC_FUNC) $(FLOW_CONFIG) flow/pins.tcl flow/post_global_place.tcl \
   flow/scan_stitch.tcl flow/spares.tcl flow/report_timing.tcl \
-  flow/save_image.tcl tools/tools.mk $(SME_TOOL_REPORT)
+  flow/save_image.tcl tools/tools.mk $(SME_TOOL_REPORT) $(GRADE_PLACE_INPUTS)
 
 $(BUILD)/stamps/place: FORCE $(BUILD)/floorplan/sme.odb
 	$(call stamp,$(PLACE_INPUTS),$(ORFS_SETTINGS))
@@ -108,8 +126,8 @@ $(BUILD)/place/sme.odb: $(BUILD)/stamps/place
 	  openroad -no_splash -exit flow/save_image.tcl > $(@D)/save_image.log
 
 # CLOCK TREE
-CTS_INPUTS = $(BUILD)/place/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/config.mk flow/clock_tree.tcl flow/modes.tcl \
-  flow/post_cts.tcl flow/scan_restitch.tcl flow/report_modes.tcl tools/tools.mk
+CTS_INPUTS = $(BUILD)/place/sme.odb $(SDC_FUNC) $(SDC_SHIFT) $(FLOW_CONFIG) flow/clock_tree.tcl flow/modes.tcl \
+  flow/post_cts.tcl flow/scan_restitch.tcl flow/report_modes.tcl tools/tools.mk $(GRADE_CTS_INPUTS)
 
 $(BUILD)/stamps/cts: FORCE $(BUILD)/place/sme.odb
 	$(call stamp,$(CTS_INPUTS),$(ORFS_SETTINGS))
@@ -123,7 +141,7 @@ $(BUILD)/cts/sme.odb: $(BUILD)/stamps/cts
 	$(call report_modes,4_cts)
 
 # ROUTING
-ROUTE_INPUTS = $(BUILD)/cts/sme.odb constraints/sme_shift.sdc flow/config.mk flow/modes.tcl tools/tools.mk
+ROUTE_INPUTS = $(BUILD)/cts/sme.odb $(SDC_SHIFT) $(FLOW_CONFIG) flow/modes.tcl tools/tools.mk $(GRADE_ROUTE_INPUTS)
 
 $(BUILD)/stamps/route: FORCE $(BUILD)/cts/sme.odb
 	$(call stamp,$(ROUTE_INPUTS),$(ORFS_SETTINGS))
@@ -135,8 +153,8 @@ $(BUILD)/route/sme.odb: $(BUILD)/stamps/route
 	$(call keep_stage,5_route)
 
 # FINISHING
-FINAL_INPUTS = $(BUILD)/route/sme.odb constraints/sme_shift.sdc flow/config.mk flow/layer_rc.tcl flow/modes.tcl \
-  flow/report_modes.tcl flow/save_image.tcl tools/tools.mk
+FINAL_INPUTS = $(BUILD)/route/sme.odb $(SDC_SHIFT) $(FLOW_CONFIG) flow/layer_rc.tcl flow/modes.tcl \
+  flow/report_modes.tcl flow/save_image.tcl tools/tools.mk $(GRADE_FINAL_INPUTS)
 
 $(BUILD)/stamps/final: FORCE $(BUILD)/route/sme.odb
 	$(call stamp,$(FINAL_INPUTS),$(ORFS_SETTINGS))
@@ -155,8 +173,8 @@ $(BUILD)/final/sme.odb: $(BUILD)/stamps/final
 # ECO
 # The last repairs run on the routed database as a stage of its own, in a flow variant whose finishing steps
 # then write the DEF, the parasitics and the GDS again.
-ECO_INPUTS = $(BUILD)/final/sme.odb constraints/sme_shift.sdc flow/config.mk flow/modes.tcl flow/eco.tcl \
-  flow/report_modes.tcl tools/tools.mk
+ECO_INPUTS = $(BUILD)/final/sme.odb $(SDC_SHIFT) $(FLOW_CONFIG) flow/modes.tcl $(ECO_SCRIPT) \
+  flow/report_modes.tcl tools/tools.mk $(GRADE_ECO_INPUTS)
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/sme/eco
 
 $(BUILD)/stamps/eco: FORCE $(BUILD)/final/sme.odb
@@ -168,7 +186,7 @@ $(BUILD)/eco/sme.odb: $(BUILD)/stamps/eco
 	cp $(BUILD)/final/sme.odb $(ECO_RESULTS)/5_eco_start.odb
 	cp $(BUILD)/final/sme.sdc $(ECO_RESULTS)/5_eco_start.sdc
 	cp $(BUILD)/final/sme.spef $(ECO_RESULTS)/5_eco_start.spef
-	$(RUN_TIME) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=6_eco > $(@D)/eco.log
+	$(RUN_TIME) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=6_eco > $(@D)/eco.log
 	grep '^ECO:' $(@D)/eco.log
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds > $(@D)/finish.log
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
@@ -186,9 +204,8 @@ include eco/eco.mk
 # Each mode's constraints are written out as sign-off reads them, and the timing models are written from the
 # functional ones. Each corner's timing model and parasitics come from a session that holds that corner alone.
 # The views are handed off from the last release's database, which is the spare-cell ECO's.
-HANDOFF_STAGE := spare_eco
 HANDOFF_RESULTS := $(ORFS_WORK)/results/asap7/sme/$(HANDOFF_STAGE)
-VIEWS_INPUTS = $(BUILD)/$(HANDOFF_STAGE)/sme.odb $(SDC_FUNC) constraints/sme_shift.sdc flow/views_sdc.tcl flow/views.tcl \
+VIEWS_INPUTS = $(BUILD)/$(HANDOFF_STAGE)/sme.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl flow/views.tcl \
   tools/tools.mk
 
 $(BUILD)/stamps/views: FORCE $(BUILD)/$(HANDOFF_STAGE)/sme.odb
@@ -199,7 +216,7 @@ $(BUILD)/views/sme.lef: $(BUILD)/stamps/views
 	mkdir -p $(@D)
 	for mode in func shift; do \
 	  $(ORFS) FLOW_VARIANT=$(HANDOFF_STAGE) CORNERS=slow run RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$$mode \
-	    SME_MODE=$$mode SME_MODE_SDC=constraints/sme_$$mode.sdc SME_VIEWS=$(@D) > $(@D)/views_$$mode.log; \
+	    SME_MODE=$$mode SME_MODE_SDC=$(SDC_PREFIX)_$$mode.sdc SME_VIEWS=$(@D) > $(@D)/views_$$mode.log; \
 	done
 	grep -v '^set_driving_cell' $(@D)/sme_func.sdc > $(@D)/sme_model.sdc
 	cp $(@D)/sme_model.sdc $(HANDOFF_RESULTS)/6_model.sdc
@@ -219,7 +236,7 @@ clean:
 # A small picture of the signed-off layout for the README, at 0.3 um a pixel.
 .PHONY: picture
 picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
-	QT_QPA_PLATFORM=offscreen SME_DEF=$(BUILD)/$(HANDOFF_STAGE)/sme.def SME_IMAGE=doc/sme_layout.png SME_IMAGE_RESOLUTION=0.3 \
+	QT_QPA_PLATFORM=offscreen SME_DEF=$(BUILD)/$(HANDOFF_STAGE)/sme.def SME_IMAGE=$(LAYOUT_PICTURE) SME_IMAGE_RESOLUTION=0.3 \
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$(HANDOFF_STAGE)/picture.log
 
 # SIGN-OFF
@@ -257,3 +274,13 @@ include scripts/whitebox.mk
 include scripts/views.mk
 include scripts/hold.mk
 include eco/cases.mk
+
+# 1.2 GHZ GRADE
+# make grade-1200-TARGET makes TARGET of the grade in its own build folder, from release 1.2's patched sources and
+# final DEF (flow/grade_1200.mk). The patched sources lie in this build folder, where the grade's design description
+# names them.
+GRADE_1200_BUILD := $(BUILD)/g1200
+GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_1200_BUILD) GRADE_REFERENCE=$(SPARE_ECO)
+
+grade-1200-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
+	$(GRADE_1200) $*

@@ -17,11 +17,11 @@ hold-buffers:
 	rm -rf $(HOLD_REPORT)
 	mkdir -p $(HOLD_REPORT)
 	for mode in func shift; do \
-	  DESIGN=$(HOLD_DESIGN) SPEF=$(HOLD_SPEF) SDC=constraints/sme_$$mode.sdc MODE=$$mode HOLD_CELLS='$(HOLD_CELLS)' \
+	  DESIGN=$(HOLD_DESIGN) SPEF=$(HOLD_SPEF) SDC=$(SDC_PREFIX)_$$mode.sdc MODE=$$mode HOLD_CELLS='$(HOLD_CELLS)' \
 	    OUT=$(HOLD_REPORT) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/hold_buffers.tcl > $(HOLD_REPORT)/$$mode.log 2>&1 \
 	    || { grep -h 'hold_buffers:\|Error' $(HOLD_REPORT)/$$mode.log; exit 1; }; \
 	done
-	DESIGN=$(HOLD_DESIGN) SPEF=$(HOLD_SPEF) SDC=constraints/sme_func.sdc ACTIVITY=$(HOLD_ACTIVITY) SCOPE=$(HOLD_SCOPE) \
+	DESIGN=$(HOLD_DESIGN) SPEF=$(HOLD_SPEF) SDC=$(SDC_FUNC) ACTIVITY=$(HOLD_ACTIVITY) SCOPE=$(HOLD_SCOPE) \
 	  HOLD_CELLS='$(HOLD_CELLS)' OUT=$(HOLD_REPORT) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD_RUN) scripts/hold_power.tcl > $(HOLD_REPORT)/power.log 2>&1 \
 	  || { grep -h 'hold_power:\|Error' $(HOLD_REPORT)/power.log; exit 1; }
@@ -35,7 +35,7 @@ HOLD_BAD = $(HOLD_REPORT)_bad
 hold-buffers-bad:
 	rm -rf $(HOLD_BAD)
 	mkdir -p $(HOLD_BAD)
-	sed -f tests/cases/hold_shift_gates_disabled.sed constraints/sme_shift.sdc > $(HOLD_BAD)/shift.sdc
+	sed -f tests/cases/hold_shift_gates_disabled.sed $(SDC_SHIFT) > $(HOLD_BAD)/shift.sdc
 	if DESIGN=$(HOLD_DESIGN) SPEF=$(HOLD_SPEF) SDC=$(HOLD_BAD)/shift.sdc MODE=shift HOLD_CELLS='$(HOLD_CELLS)' \
 	  OUT=$(HOLD_BAD) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/hold_buffers.tcl > $(HOLD_BAD)/shift.log 2>&1; then \
 	  echo "hold-buffers-bad: the shift session passed with every clock gate disabled"; exit 1; \
