@@ -5,13 +5,16 @@ PATCHED := $(BUILD)/patched
 ECO_RTL_PATCH := eco/rtl.patch
 ECO_TB_PATCH := eco/tb.patch
 ECO_DESIGN_JSON := eco/design.json
+# The 1.2 GHz grade's bench is this bench with one more patch, in a file of its own beside it.
+GRADE_TB_PATCH := tb/grade_1200.patch
 PATCHED_RTL_FILES = $(addprefix $(PATCHED)/,$(RTL_FILES))
 
 .PHONY: eco-sources
 eco-sources: $(PATCHED)/sources.done
 
 $(BUILD)/stamps/patched: FORCE
-	$(call stamp,$(RTL_FILES) tb/sme_tb.sv model/sme_model.sv $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_DESIGN_JSON))
+	$(call stamp,$(RTL_FILES) tb/sme_tb.sv model/sme_model.sv $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_DESIGN_JSON) \
+	  $(GRADE_TB_PATCH))
 
 $(PATCHED)/sources.done: $(BUILD)/stamps/patched
 	rm -rf $(PATCHED)
@@ -19,6 +22,8 @@ $(PATCHED)/sources.done: $(BUILD)/stamps/patched
 	cp --parents $(RTL_FILES) tb/sme_tb.sv model/sme_model.sv $(PATCHED)
 	patch -d $(PATCHED) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
 	patch -d $(PATCHED) -p1 --no-backup-if-mismatch < $(ECO_TB_PATCH)
+	cp $(PATCHED)/tb/sme_tb.sv $(PATCHED)/tb/sme_tb_1200.sv
+	patch -s --no-backup-if-mismatch $(PATCHED)/tb/sme_tb_1200.sv < $(GRADE_TB_PATCH)
 	touch $@
 
 # SYNTHESIS OF THE PATCHED COPY
