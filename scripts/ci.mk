@@ -4,7 +4,8 @@ CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco
+CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco ci-grade-place ci-grade-equiv \
+  ci-grade-early ci-grade-placed
 
 .PHONY: ci $(CI_STEPS)
 
@@ -32,10 +33,14 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=place
 
 # FLOW FROM PLACEMENT TO THE FINAL DATABASE
+# Release 1.2's spare-cell ECO is made here, once release 1.1's final database stands, because the 1.2 GHz grade
+# starts from its DEF. The ECO step then finds it up to date.
 ci-final:
-	rm -f $(CI_OUT)/final
+	rm -f $(CI_OUT)/final $(CI_OUT)/spare_eco
 	$(MAKE) --no-print-directory eco
 	touch $(CI_OUT)/final
+	$(MAKE) --no-print-directory spare-eco eco-sources
+	touch $(CI_OUT)/spare_eco
 
 # SCAN CHAINS ON THE FINAL NETLIST
 ci-scan:
@@ -49,9 +54,33 @@ ci-eco:
 	signoff run signoff/sme_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco
 	$(MAKE) --no-print-directory eco-cases eco-four-phase
 
+# 1.2 GHZ GRADE THROUGH GLOBAL PLACEMENT
+ci-grade-place:
+	rm -f $(CI_OUT)/grade_placed
+	$(MAKE) --no-print-directory grade-1200-place
+	touch $(CI_OUT)/grade_placed
+
+# EQUIVALENCE OF THE GRADE'S PLACED NETLIST
+# The grade's design description names the patched copy, so the netlist is held to release 1.2's RTL and guided by
+# the grade's own synthesis stages.
+ci-grade-equiv:
+	$(MAKE) --no-print-directory grade-1200-equiv EQUIV_STAGE=place
+
+# EARLY SIGN-OFF ON THE GRADE'S PLACED DEF
+CI_GRADE_EARLY_OUT ?= $(GRADE_1200_BUILD)/signoff-ci-early
+
+ci-grade-early:
+	signoff run signoff/sme_1200.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --early $(GRADE_1200_BUILD)/place/sme.def --out $(CI_GRADE_EARLY_OUT)
+
+# PLACED DESIGN OF THE GRADE
+ci-grade-placed:
+	$(MAKE) --no-print-directory grade-1200-check-placed PLACED_STAGE=place
+
 # The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
 # design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check
-# and the ECO run on the final database. A step whose input was never made counts as failed.
+# and the ECO run on the final database. The 1.2 GHz grade is placed beside them as soon as the spare-cell ECO's
+# DEF stands, and its three checks then run beside each other. A step whose input was never made counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result $(CI_OUT)/*.log $(CI_OUT)/summary
@@ -65,7 +94,13 @@ ci:
 	if [ -f $(CI_OUT)/placed ]; then \
 	  step ci-equiv & step ci-early & step ci-floorplan & \
 	  step ci-final; \
-	  if [ -f $(CI_OUT)/final ]; then step ci-scan & step ci-eco; fi; \
+	  if [ -f $(CI_OUT)/final ]; then \
+	    step ci-scan & step ci-eco & \
+	    if [ -f $(CI_OUT)/spare_eco ]; then \
+	      step ci-grade-place; \
+	      if [ -f $(CI_OUT)/grade_placed ]; then step ci-grade-equiv & step ci-grade-early & step ci-grade-placed; fi; \
+	    fi; \
+	  fi; \
 	fi; \
 	wait; \
 	passed=0; failed=0; \
