@@ -203,7 +203,8 @@ include eco/eco.mk
 # HAND-OFF VIEWS
 # Each mode's constraints are written out as sign-off reads them, and the timing models are written from the
 # functional ones. Each corner's timing model and parasitics come from a session that holds that corner alone.
-# The views are handed off from the last release's database, which is the spare-cell ECO's.
+# The views are handed off from the last release's database, which is the spare-cell ECO's, and a speed grade's
+# from its own last stage (HANDOFF_STAGE). A grade's abstract must also keep release 1.2's outline and pins.
 HANDOFF_RESULTS := $(ORFS_WORK)/results/asap7/sme/$(HANDOFF_STAGE)
 VIEWS_INPUTS = $(BUILD)/$(HANDOFF_STAGE)/sme.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl flow/views.tcl \
   tools/tools.mk
@@ -226,7 +227,7 @@ $(BUILD)/views/sme.lef: $(BUILD)/stamps/views
 	done
 	cp $(BUILD)/$(HANDOFF_STAGE)/sme.gds $(BUILD)/$(HANDOFF_STAGE)/sme.v $(BUILD)/cts/scan_chains.f $(BUILD)/cts/scan_chains.tsv $(@D)
 	ls $(@D)/sme_ss.lib $(@D)/sme_ff.lib $(@D)/sme_ss.spef $(@D)/sme_ff.spef $(@D)/sme_func.sdc $(@D)/sme_shift.sdc $(@D)/sme.lef
-	$(MAKE) --no-print-directory check-views
+	$(MAKE) --no-print-directory check-views $(if $(VIEWS_LEF_REFERENCE),check-views-lef)
 
 clean:
 	rm -rf $(BUILD)/stamps $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/cts $(BUILD)/route $(BUILD)/final \
@@ -240,15 +241,17 @@ picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$(HANDOFF_STAGE)/picture.log
 
 # SIGN-OFF
-# Both releases are signed off on their own databases, each with the project's own checks: release 1.1 with its
-# configuration as it stands, and release 1.2 with the spare-cell ECO's. The written constraints and the hold-buffer
-# report of each run all run, whatever the first finds. The hand-off views come from release 1.2's database, so
-# their constraints are held to that run's slack.
-.PHONY: signoff signoff-1.1 signoff-1.2
+# Each release is signed off on its own database with the project's own checks: release 1.1 with its configuration
+# as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, with its own in its own
+# build folder. The written constraints and the hold-buffer report of each run all run, whatever the first finds.
+# The hand-off views of releases 1.1 and 1.2 come from release 1.2's database, so their constraints are held to
+# that run's slack, and the grade's views to the grade's run.
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	exit $$status
 
 signoff-1.1: $(BUILD)/eco/sme.odb
@@ -266,6 +269,21 @@ signoff-1.2: $(BUILD)/views/sme.lef $(PATCHED_SYNTH)/sme.v
 	$(MAKE) --no-print-directory hold-buffers $(ECO_CHECK_SETTINGS) \
 	  HOLD_ACTIVITY=$(BUILD)/signoff-eco/activity/activity.tcl || status=1; \
 	$(MAKE) --no-print-directory eco-equiv eco-cases eco-cases-frozen eco-cases-netlist eco-four-phase || status=1; \
+	exit $$status
+
+# The grade's views and checks run in its build folder, and its abstract is held to release 1.2's.
+GRADE_1200_SIGNOFF = $(BUILD)/signoff-1200
+GRADE_1200_CHECKS := checks check-placed check-views-lef sram-timing
+
+signoff-1.3: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+	status=0; \
+	$(GRADE_1200) views || status=1; \
+	signoff run signoff/sme_1200.toml --out $(GRADE_1200_SIGNOFF) || status=1; \
+	for target in $(GRADE_1200_CHECKS); do $(GRADE_1200) $$target || status=1; done; \
+	$(GRADE_1200) check-views-sdc VIEWS_SIGNOFF=$(GRADE_1200_SIGNOFF)/report.json || status=1; \
+	$(GRADE_1200) hold-buffers HOLD_ACTIVITY=$(GRADE_1200_SIGNOFF)/activity/activity.tcl || status=1; \
+	$(GRADE_1200) hold-gap GAP_SIGNOFF=$(GRADE_1200_SIGNOFF) || status=1; \
+	$(GRADE_1200) eco-handshake || status=1; \
 	exit $$status
 
 # CHECKS AND CI

@@ -39,3 +39,5 @@ ECO_SCRIPT := flow/eco_1200.tcl
 # HAND-OFF
 HANDOFF_STAGE := eco
 LAYOUT_PICTURE := doc/sme_1200_layout.png
+
+include scripts/checks_1200.mk

@@ -36,17 +36,26 @@ proc um {value} {
 }
 
 # FLOW SETTINGS
-set settings [dict create]
-set channel [open $config]
-foreach line [split [read $channel] "\n"] {
-  if {[regexp {^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
-    dict set settings $name $value
+# An included file is read where make reads it, so a later setting wins.
+proc read_settings {path} {
+  set channel [open $path]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*include\s+(\S+)\s*$} $line -> included]} {
+      read_settings $included
+    } elseif {[regexp {^\s*(?:export\s+)?(\w+)\s*[?:]?=\s*(.*?)\s*$} $line -> name value]} {
+      dict set ::settings $name $value
+    }
   }
+  close $channel
 }
-close $channel
+set settings [dict create]
+read_settings $config
+set outline_only [expr {[info exists ::env(OUTLINE_ONLY)] && $::env(OUTLINE_ONLY)}]
 set max_layer [expr {[dict exists $settings MAX_ROUTING_LAYER] ? [dict get $settings MAX_ROUTING_LAYER] : "unset"}]
-item [expr {$max_layer eq $top_signal_layer}] floorplan.layers.setting $max_layer \
-  "MAX_ROUTING_LAYER of the flow, signals on M1 to $top_signal_layer"
+if {!$outline_only} {
+  item [expr {$max_layer eq $top_signal_layer}] floorplan.layers.setting $max_layer \
+    "MAX_ROUTING_LAYER of the flow, signals on M1 to $top_signal_layer"
+}
 
 # OUTLINE AND UTILIZATION
 set core [$block getCoreArea]
@@ -56,8 +65,10 @@ set core_bottom [um [$core yMin]]
 set core_right [um [$core xMax]]
 set core_top [um [$core yMax]]
 set aspect [expr {([um [$die yMax]] - [um [$die yMin]]) / ([um [$die xMax]] - [um [$die xMin]])}]
-item [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] floorplan.aspect [format %.3f $aspect] \
-  "die height over width, target $target_aspect"
+if {!$outline_only} {
+  item [expr {abs($aspect - $target_aspect) <= $aspect_tolerance}] floorplan.aspect [format %.3f $aspect] \
+    "die height over width, target $target_aspect"
+}
 
 # Counted as sign-off counts utilisation: cells, taps and macros over the core, without fill or decap.
 set cell_area 0.0
@@ -74,8 +85,25 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-item [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] floorplan.utilization \
-  [format %.1f $utilization] "cells, taps and macros over the core, target $target_utilization% within $utilization_tolerance"
+if {[info exists ::env(DIE)] && $::env(DIE) ne ""} {
+  # A die taken over from another layout is held to its size, and the utilization that follows is only reported.
+  lassign $::env(DIE) die_width die_height
+  set width [expr {[um [$die xMax]] - [um [$die xMin]]}]
+  set height [expr {[um [$die yMax]] - [um [$die yMin]]}]
+  set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "layout"}]
+  item [expr {abs($width - $die_width) <= 0.001 && abs($height - $die_height) <= 0.001}] floorplan.die.$stage \
+    [format "%.3fx%.3f" $width $height] "die width and height at $stage, um, held to $die_width x $die_height"
+  item 1 floorplan.utilization.$stage [format %.1f $utilization] \
+    "cells, taps and macros over the core at $stage, reported against the fixed die"
+} else {
+  item [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] floorplan.utilization \
+    [format %.1f $utilization] \
+    "cells, taps and macros over the core, target $target_utilization% within $utilization_tolerance"
+}
+if {$outline_only} {
+  close $items
+  exit 0
+}
 
 # MACROS
 proc box_of {inst} {

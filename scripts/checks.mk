@@ -38,11 +38,43 @@ $(CHECKS)/netlists/%.v: $(BUILD)/%/sme.def
 	DESIGN=$< NETLIST=$@ FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/def_to_verilog.tcl > $(@D)/$*.log 2>&1
 
 # FLOORPLAN
+# A layout whose die is taken over (FLOORPLAN_DIE, width and height in um) is held to that die, and its utilization
+# is reported at the judged stage and at each of FLOORPLAN_OUTLINE_STAGES instead of being held to the target.
+FLOORPLAN_DIE ?=
+FLOORPLAN_OUTLINE_STAGES ?=
+FLOORPLAN_HELD_DIE = $(if $(FLOORPLAN_DIE),DIE='$(FLOORPLAN_DIE)' STAGE=$(FLOORPLAN_STAGE))
+
+# $(call floorplan_outline,STAGE)
+define floorplan_outline
+DESIGN=$(BUILD)/$(1)/sme.def CONFIG=$(FLOORPLAN_CONFIG) ITEMS=$(CHECKS)/floorplan/$(1).items DIE='$(FLOORPLAN_DIE)' \
+  STAGE=$(1) OUTLINE_ONLY=1 FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+  > $(CHECKS)/floorplan/$(1).log 2>&1;
+endef
+
 check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
-	DESIGN=$(FLOORPLAN_DEF) CONFIG=$(FLOORPLAN_CONFIG) ITEMS=$(CHECKS)/floorplan/layout.items \
+	DESIGN=$(FLOORPLAN_DEF) CONFIG=$(FLOORPLAN_CONFIG) ITEMS=$(CHECKS)/floorplan/layout.items $(FLOORPLAN_HELD_DIE) \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/layout.log 2>&1
-	$(VERDICT) floorplan $(CHECKS)/floorplan/layout.items
+	$(foreach stage,$(FLOORPLAN_OUTLINE_STAGES),$(call floorplan_outline,$(stage)))
+	$(VERDICT) floorplan $(CHECKS)/floorplan/layout.items \
+	  $(foreach stage,$(FLOORPLAN_OUTLINE_STAGES),$(CHECKS)/floorplan/$(stage).items)
+
+# A small layout with a square die of another size, a short row and its routing up to M9 must fail.
+FLOORPLAN_BAD := $(CHECKS)/floorplan_bad
+FLOORPLAN_BAD_KEYS = aspect layers.setting row_gaps $(if $(FLOORPLAN_DIE),die.$(FLOORPLAN_STAGE),utilization)
+
+.PHONY: check-floorplan-bad
+check-floorplan-bad:
+	mkdir -p $(FLOORPLAN_BAD)
+	DESIGN=tests/cases/floorplan_bad.def CONFIG=tests/cases/floorplan_bad.mk ITEMS=$(FLOORPLAN_BAD)/layout.items \
+	  $(FLOORPLAN_HELD_DIE) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_BAD)/layout.log 2>&1
+	if $(VERDICT) floorplan $(FLOORPLAN_BAD)/layout.items; then echo "check-floorplan passed floorplan_bad.def"; exit 1; fi
+	for key in $(FLOORPLAN_BAD_KEYS); do \
+	  grep -q '^FAIL'$$'\t'"floorplan.$$key"$$'\t' $(FLOORPLAN_BAD)/layout.items \
+	    || { echo "floorplan_bad.def did not fail floorplan.$$key"; exit 1; }; \
+	done
+	echo "check-floorplan failed on floorplan_bad.def, as it must"
 
 # SCAN CHAINS
 # The chains are traced on the final netlist and held to the scan plan and to the order handed to the tester.

@@ -10,7 +10,9 @@ HOLD_SPEF ?= $(BUILD)/$(HOLD_STAGE)/sme.spef
 HOLD_ACTIVITY ?= $(BUILD)/signoff-full/activity/activity.tcl
 HOLD_SCOPE ?= sme_tb/dut
 HOLD_CELLS ?= hold*
-HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' flow/config.mk)
+# The repair margin is the flow's own, from its settings or from the file that they include.
+FLOW_SETTING_FILES = $(filter-out $(FLOW_CONFIG),$(shell sed -n 's/^include *//p' $(FLOW_CONFIG))) $(FLOW_CONFIG)
+HOLD_MARGIN := $(lastword $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_SETTING_FILES)))
 HOLD_REPORT = $(CHECKS)/hold_buffers
 
 hold-buffers:

@@ -3,15 +3,17 @@ VIEWS_CHECKS := $(BUILD)/checks/views
 VIEWS_THREADS := 4
 NLDM := $(PLATFORM_DIR)/lib/NLDM
 
-.PHONY: check-views check-views-bad check-views-sdc check-views-sdc-bad
+.PHONY: check-views check-views-bad check-views-sdc check-views-sdc-bad check-views-lef check-views-lef-bad
 
 # AGREEMENT OF THE VIEWS
 # Ports that sign-off lists as unread, or that scan insertion adds and holds, have no arcs in the functional models.
+VIEWS_CONFIG ?= signoff/sme.toml
+
 check-views:
 	mkdir -p $(VIEWS_CHECKS)
 	python3 scripts/check_views.py --lef $(VIEWS)/sme.lef --slow $(VIEWS)/sme_ss.lib --fast $(VIEWS)/sme_ff.lib \
 	  --netlist $(VIEWS)/sme.v --sdc $(VIEWS)/sme_func.sdc --insertion-slow $(VIEWS)/sme_ss_clocks.tsv \
-	  --insertion-fast $(VIEWS)/sme_ff_clocks.tsv --config signoff/sme.toml --items $(VIEWS_CHECKS)/agree.items \
+	  --insertion-fast $(VIEWS)/sme_ff_clocks.tsv --config $(VIEWS_CONFIG) --items $(VIEWS_CHECKS)/agree.items \
 	  | tee $(VIEWS_CHECKS)/agree.txt || true
 	$(VERDICT) views $(VIEWS_CHECKS)/agree.items
 
@@ -26,6 +28,32 @@ check-views-bad:
 	  echo "check-views passed the bad views of tests/cases"; exit 1; \
 	fi
 	echo "check-views failed on the bad views, as it must"
+
+# OUTLINE AND PINS OF ANOTHER LAYOUT
+# An abstract that must fill the slot of another layout keeps its size and every pin's layer and rectangle, held to
+# the abstract in VIEWS_LEF_REFERENCE.
+VIEWS_LEF_REFERENCE ?=
+
+check-views-lef:
+	mkdir -p $(VIEWS_CHECKS)
+	python3 scripts/lef_outline.py $(VIEWS)/sme.lef --reference '$(VIEWS_LEF_REFERENCE)' \
+	  --items $(VIEWS_CHECKS)/lef.items | tee $(VIEWS_CHECKS)/lef.txt || true
+	$(VERDICT) views_lef $(VIEWS_CHECKS)/lef.items
+
+# The abstract grown by a row, with one pin left out, one moved and one on another layer.
+check-views-lef-bad:
+	mkdir -p $(VIEWS_CHECKS)/bad
+	sed -f tests/cases/views_lef_moved.sed $(VIEWS)/sme.lef > $(VIEWS_CHECKS)/bad/sme.lef
+	python3 scripts/lef_outline.py $(VIEWS_CHECKS)/bad/sme.lef --reference '$(VIEWS_LEF_REFERENCE)' \
+	  --items $(VIEWS_CHECKS)/bad/lef.items > $(VIEWS_CHECKS)/bad/lef.txt || true
+	if $(VERDICT) views_lef_bad $(VIEWS_CHECKS)/bad/lef.items; then \
+	  echo "check-views-lef passed the abstract edited by tests/cases/views_lef_moved.sed"; exit 1; \
+	fi
+	for key in size pins shapes; do \
+	  grep -q '^FAIL'$$'\t'"views_lef.$$key"$$'\t' $(VIEWS_CHECKS)/bad/lef.items \
+	    || { echo "the edited abstract did not fail views_lef.$$key"; exit 1; }; \
+	done
+	echo "check-views-lef failed on the edited abstract, as it must"
 
 # STANDALONE CONSTRAINTS
 # Each written SDC is read in a fresh timer on the final netlist and the corner's parasitics, and its slack is held
