@@ -22,6 +22,29 @@ sme,setup_slack_ns,0.064737
 sme,synth_cells,28552
 sme,timed_endpoints,43478
 sme,wire_length_um,230536
+sme_1200,bench_chain_interval_r4_aligned,4
+sme_1200,bench_chain_interval_r4_unaligned,4
+sme_1200,bench_chain_interval_r5_aligned,5
+sme_1200,bench_chain_interval_r5_unaligned,5
+sme_1200,bench_channels,4
+sme_1200,bench_cycles,2552
+sme_1200,bench_issue_interval_cycles,8
+sme_1200,bench_macs_per_cycle,32
+sme_1200,bench_stall_credit_cycles,0
+sme_1200,bench_writeback_interval_cycles,8
+sme_1200,cell_area_um2,6301.67
+sme_1200,core_area_um2,18501.3
+sme_1200,die_area_um2,19106.1
+sme_1200,excepted_endpoints,1400
+sme_1200,exceptions,13
+sme_1200,hold_slack_ns,0.012374
+sme_1200,max_delays_ns,3.3333
+sme_1200,period_ns,0.8333
+sme_1200,power_mw,71.4465
+sme_1200,setup_slack_ns,0.01993
+sme_1200,synth_cells,29058
+sme_1200,timed_endpoints,43478
+sme_1200,wire_length_um,234442
 sme_eco,bench_chain_interval_r4_aligned,4
 sme_eco,bench_chain_interval_r4_unaligned,4
 sme_eco,bench_chain_interval_r5_aligned,5
