@@ -11,7 +11,10 @@ constraints, flow scripts, run records and layout picture ahead of release
 gave B1 to B3, and a review of the recovery plan C1 to C5. A reading of the
 plan of release 1.2, the functional ECO of the register handshake, against
 the frozen RTL and the interface gave D1 to D5, and the random probe of the
-handshake that followed its sign-off gave P1 to P3 (run 24). The table keeps
+handshake that followed its sign-off gave P1 to P3 (run 24). A reading of
+the plan of release 1.3, the 1.2 GHz grade, against release 1.2's scripts,
+constraints and records gave E1 to E5, and the grade's first sign-off gave
+E6 (run 27). The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -449,8 +452,13 @@ that part of the fix is still without a test.
        core performs nothing until it has seen the request low. The
        specification states the exception.
      - ``make eco-random-monitor`` (fails 38 of 48 draws, each fault with
-       the core's ready low).
-     - Open (listed miss)
+       the core's ready low). From release 1.3 a check asserts, at every
+       such load, that the core's ready is low and that the core performs
+       nothing at the next two edges (``make eco-stale-load``, and
+       ``make grade-1200-eco-handshake`` on the grade's netlist at seven
+       periods): 205 such loads on 56 draws, all pass. It decides the
+       draws that ran, not every sequence.
+     - Open (listed miss; the check passes, run 28)
    * - P3
      - The interface said a write ended with ERROR by a core reset could be
        done only at edge 1 or 2 of the reset; the probe's trace shows one
@@ -459,3 +467,85 @@ that part of the fix is still without a test.
      - The interface document states both cases.
      - The trace of seed 3 at 2.5 ns in the run record of run 24.
      - Passes (run 24)
+   * - E1
+     - The floorplan script sizes the die from the synthesized area with 1%
+       of headroom. A netlist 1% larger at 833.3 ps takes one more step
+       (113.40 x 170.10 um), fails the die goal and the frozen outline, and
+       the pins, set as fractions of the die and ordered from the new
+       placement, move.
+     - High
+     - The grade's floorplan and pin hooks read the die, the core rows,
+       the macro places and every pin's layer, shape and place from
+       release 1.2's final DEF. The utilization rises instead: 54.4%,
+       55.6% and 57.4% at floorplan, placement and routing.
+     - Sign-off ``frozen`` (outline, pins, pin order) and the die goal on
+       ``signoff/sme_1200.toml``; ``make grade-1200-check-floorplan``;
+       ``make grade-1200-check-views-lef``.
+     - Passes (run 28)
+   * - E2
+     - A scan link within one leaf has some 6 ps of hold room. Setup
+       repair makes its launch flop SLVT, a hold buffer goes in, and it
+       stays when the flop goes back to RVT after routing. 529 such links
+       break the target of 2,500 hold buffers.
+     - High
+     - Vt recovery runs before each hold repair, after the tree, on the
+       global routes and in the ECO stage, and the flow counts the hold
+       buffers by class after each stage.
+     - ``make grade-1200-hold-buffers``: 2,450, of them 66 on scan links;
+       the counts by stage in the run record of run 27.
+     - Passes (run 28)
+   * - E3
+     - Sign-off runs the bench and the power workload at the design
+       description's 0.9375 ns. Against an 833.3 ps SDC the power check
+       fails and IR has no valid power, and the handshake cases never run
+       at 833.3 ps.
+     - High
+     - The grade has its own design description with ``clk`` at 0.8333
+       ns, and 0.8333 ns joins the handshake periods on the grade's
+       netlist.
+     - Sign-off ``power`` and ``ir`` on the grade's configuration;
+       ``make grade-1200-eco-handshake`` (35 of 35 cases at seven
+       periods).
+     - Passes (run 28)
+   * - E4
+     - With ``scan_en`` held at 0 in the functional session, and no clock
+       through a held clock gate in the kit's Liberty in the shift session,
+       the path from a chain's last flop through the ``scan_en`` gate to
+       ``scan_out`` (0 ps minimum) is timed by no flow session, only by
+       sign-off.
+     - Medium
+     - The grade's flow reads sequential libraries whose clock gates pass
+       an edge while held open, as sign-off reads them, in both modes, so
+       the shift scenes clock the registers behind the gates and repair
+       those paths.
+     - Shift-mode hold at FF on ``scan_out*`` in the grade's sign-off:
+       73.3 ps at worst.
+     - Passes (run 28)
+   * - E5
+     - The ``rst_n`` bound of 937.5 ps is written as one period. Left as
+       it is, it is 104.2 ps longer than the grade's period, and at
+       833.3 ps the ``rst_n`` to ``disp_idle`` path of run 10 has 1.6 ps.
+     - Medium
+     - The grade's bound is 833.3 ps, and to ``disp_ready`` and
+       ``disp_idle`` it counts their output budget of 335 ps.
+     - The ``rst_n`` bound's paths in the grade's sign-off timing: 47.7 ps
+       to ``disp_ready`` and 49.8 ps to ``disp_idle`` at SS.
+     - Passes (run 28)
+   * - E6
+     - At 0.8333 ns the core-reset test of the bench reads ``FSTAT`` 5.2 ns
+       after ``rst_n`` falls and finds 0. It counts six ``hclk`` cycles
+       from the start of its fork, but a pulse of style 0 first waits for
+       a handshake, so the read comes before the core reset and the
+       ``core_ready`` synchronizer can show the reset. The locked bench
+       fails there on RTL and on both netlists, on every seed.
+     - Medium
+     - No design change: ``FSTAT`` shows the reset as seen through the
+       synchronizer, as the interface states. The grade's copy of the bench
+       (``tb/grade_1200.patch``) waits for the fall and then counts the
+       bench's own ``core_entered()`` edges, six at both periods. Release
+       1.2's bench is unchanged.
+     - Sign-off ``bench`` and ``gatesim`` on the grade's configuration;
+       the locked bench's ``test=core_reset`` at 0.8333 ns stays a listed
+       miss.
+     - Passes with the grade's bench (run 28); listed miss with the locked
+       bench (run 27)

@@ -423,3 +423,66 @@ Spares are named ``spare_<cluster>_<kind>_<index>``, the tie cell
 clock is tied low, so it stays out of the clock tree and the scan chains
 until a fix connects it. The spares are not part of the block's function and
 are left out of its planned size.
+
+1.2 GHz grade
+-------------
+
+Release 1.3 adds a speed grade of the block at 1.2 GHz (833.3 ps), for
+the SoC's LPDDR5X-9600 part. It fills the same slot: its abstract has
+release 1.2's size (112.86 x 169.29 um) and the same 587 pins on the same
+edges, layers and places, and its supply mesh on M8 and M9 is release
+1.2's. ``make grade-1200-check-views-lef`` holds the grade's LEF to release
+1.2's, pin by pin. The chip floorplan, the power plan and software do not
+change. Function and ports behave as in release 1.2.
+
+``make grade-1200-views`` writes the grade's views into
+``build/g1200/views``, with the same files as the table above, from the
+grade's final database. There ``make check-views`` passed 55 of 55 against
+the grade's port budgets, and ``make check-views-sdc`` 35 of 35 against
+the grade's sign-off (run 28). The grade's constraints are
+``constraints/sme_1200_func.sdc`` and ``constraints/sme_1200_shift.sdc``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Input budget, ps
+     - Output budget, ps
+   * - ``rf_rd_data``, ``rf_rd_gnt``; ``rf_rd_req``, ``rf_rd_addr``
+     - 375
+     - 295
+   * - ``rf_wr_ready``; ``rf_wr_*``
+     - 375
+     - 335
+   * - ``disp_valid``, ``disp_instr``; ``disp_ready``, ``disp_idle``
+     - 420
+     - 335
+   * - Test ports in functional mode
+     - 420
+     - 335
+   * - ``ahb_*`` on ``hclk``
+     - 1,250
+     - 1,250
+
+The budgets count from the mean clock arrival at the registers, as for the
+1.067 GHz part. The grade's models carry these arrivals at the reference
+register (``sme_ss_clocks.tsv``, ``sme_ff_clocks.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS early, late, ps
+     - FF early, late, ps
+   * - ``clk``
+     - 159.0, 192.1
+     - 104.1, 124.2
+   * - ``hclk``
+     - 92.2, 106.0
+     - 54.9, 62.6
+
+At sign-off the grade draws 71.4 mW at TT with the workload at 833.3 ps,
+of which the SRAMs' 53.4 mW is an estimate from their stated power, and
+its static drop is at most 1.09% on either rail with the grade's macro
+power (run 28).
+Its 2,450 hold buffers take 204.4 um2 and 935 uW per instance.

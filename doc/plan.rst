@@ -722,6 +722,229 @@ The main sizes follow from the data path:
   4,236 um2 of macros fills 54% of a core of 110.7 x 167.13 um, in a die of
   112.86 x 169.29 um (19,106 um2), 1.5 times as tall as wide.
 
+1.2 GHz grade
+-------------
+
+Release 1.3 is a speed grade of the same block for the same slot: the
+SoC's LPDDR5X-9600 part clocks ``clk`` at its data rate divided by eight,
+1.2 GHz (833.3 ps). The grade carries release 1.2's function (the frozen
+RTL with the handshake patch, ``ID`` version 1), outline, pins, macro
+places and supply mesh, and the same corners, uncertainty, insertion and
+skew limits, Vt mix and drop limit. It is synthesized and laid out anew in
+its own build folder (``make grade-1200-TARGET``), and the 1.067 GHz part
+is rebuilt unchanged beside it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The register file and the dispatcher close at the same grade, so each
+port keeps the share of the period that the 1.067 GHz part gives it,
+rounded up to 5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - 1.067 GHz, ps
+     - Share
+     - 1.2 GHz, ps
+   * - ``rf_rd_data``, ``rf_rd_gnt``, ``rf_wr_ready`` in
+     - 420
+     - 44.8%
+     - 375
+   * - ``disp_*`` and other inputs
+     - 470
+     - 50.1%
+     - 420
+   * - ``rf_rd_req``, ``rf_rd_addr`` out
+     - 330
+     - 35.2%
+     - 295
+   * - ``rf_wr_*``, ``disp_ready``, ``disp_idle`` and other outputs
+     - 375
+     - 40.0%
+     - 335
+   * - ``ahb_*``; scan shift
+     - 1,250; 2,500
+     - 
+     - unchanged
+
+The core reset's bound is one period, 833.3 ps. Through the consensus
+term of the ``test_mode`` bypass the timer follows ``rst_n`` to
+``disp_ready`` and ``disp_idle``, so that bound counts their output
+budget of 335 ps and leaves 498.3 ps inside the block. At sign-off these
+two paths keep 47.7 and 49.8 ps at SS (run 28).
+
+Time by path class
+~~~~~~~~~~~~~~~~~~
+
+Release 1.1 closed at SS with 64.7 ps on the accumulator's add, so the
+internal paths needed 104.2 ps more and the port paths about 60 ps more.
+The trial placement at 833.3 ps, with scan flops, clock gates, OCV and
+uncertainty in and ideal clocks, met every path class with 50.6 ps or more
+(run 27), so the plan kept the RTL and closed the grade with Vt and
+sizing alone. The table gives the worst path of each class at SS, by the
+worst path of each end (``scripts/path_classes.py`` on sign-off's timing
+table). A class left blank at placement was not among the ten worst groups
+of the placement report, whose tenth had 93.5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.2, 937.5 ps (run 24), ps
+     - Grade placed, ideal clocks (run 27), ps
+     - Grade at sign-off, 833.3 ps (run 28), ps
+   * - Accumulator add and bypass (``a3_value``)
+     - 64.7
+     - 50.6
+     - 20.0
+   * - Array
+     - 76.3
+     - 91.3
+     - 19.9
+   * - Gather
+     - 85.5
+     - 62.1
+     - 23.0
+   * - Gather from ``rf_rd_data`` and ``rf_rd_gnt``
+     - 100.3
+     - 87.9
+     - 33.9
+   * - Other input ports (``rf_wr_ready``)
+     - 82.0
+     - 
+     - 25.0
+   * - Output ports
+     - 277.7
+     - 
+     - 173.4
+   * - SRAM inputs
+     - 391.7
+     - 
+     - 217.6
+   * - SRAM outputs
+     - 
+     - 
+     - 459.1
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+Synthesis maps to RVT and LVT. Every setup repair of the grade runs twice:
+first with SLVT barred, then with SLVT free where LVT left a path short.
+Vt recovery then takes every LVT and SLVT logic cell back to RVT whose
+pins keep 15 ps of setup slack on RVT, most slack first, before each hold
+repair, so that no hold buffer is sized against a fast launch that later
+goes back to RVT. The clock tree, the clock gates and dont_touch cells
+keep their cells. The margin of 15 ps, under 2% of the period, is a
+setting of the grade rather than a measured gap; sign-off found 19.9 ps
+where the ECO stage's recovery left 15.0 ps by the flow's extraction. The
+ECO stage repeats the order on the extracted wires,
+where a cell that only changes Vt keeps its wires. The placement stage
+itself chose 2,702 SLVT cells (540 of them port buffers), before these
+repairs run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run 27)
+     - RVT
+     - LVT
+     - SLVT
+     - Worst setup, ps
+   * - After the tree, before repair
+     - 78.0%
+     - 13.5%
+     - 8.5%
+     - 
+   * - After setup repair (LVT pass only)
+     - 90.1%
+     - 8.5%
+     - 1.4%
+     - 32.7
+   * - After recovery
+     - 95.4%
+     - 3.3%
+     - 1.3%
+     - 12.9
+   * - Global routes, after recovery
+     - 95.9%
+     - 2.9%
+     - 1.1%
+     - 14.9
+   * - ECO, after recovery
+     - 96.3%
+     - 2.6%
+     - 1.1%
+     - 15.0
+
+The LVT pass met its margin in every setup repair of the grade, so the
+SLVT pass never ran. ``make vt-mix`` gives 1.09% SLVT and 95.49% RVT on
+the routed database, against at most 28% and at least 35%.
+
+The functional constraints hold ``scan_en`` at 0 in every session, as
+sign-off does, and shift mode is timed in its own scenes at 10 ns. In
+release 1.1 the flow timed ``scan_en`` against the 470 ps input budget
+and built its tree of 486 buffers and inverters, 422 of them SLVT. In the
+grade the tree is sized only for slew and load: 544 RVT buffers and
+inverters (``scripts/scan_enable_tree.tcl``). The grade's flow reads the
+kit's sequential libraries from copies whose clock gates pass an edge
+while held open, as sign-off reads them, so the shift scenes clock the
+registers behind the gates and time the paths through the ``scan_en``
+gate to ``scan_out``. Their hold at FF keeps 73.3 ps (run 28).
+
+Hold margins
+~~~~~~~~~~~~
+
+``make hold-gap`` on the grade's first closure (run 28) gives worst gaps
+of -14.8 ps on the placement estimate, -9.2 ps on the global routes and
+-4.0 ps on the extracted wires, against -24.3, -10.0 and -4.2 ps in run
+19. With the allowance of 2 ps the margins of 13 ps and 8 ps still cover
+them, so the grade keeps them. Its hold buffers after each stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (run 27)
+     - Hold buffers
+     - Scan links
+     - Data
+     - SRAM inputs
+   * - After the tree
+     - 1,651
+     - 55
+     - 1,075
+     - 521
+   * - After global routing
+     - 2,450
+     - 76
+     - 1,847
+     - 527
+   * - After the ECO
+     - 2,450
+     - 76
+     - 1,847
+     - 527
+
+The classes above follow each buffer chain to the pins it ends on. By the
+paths of ``make hold-buffers``, the 2,450 buffers divide into 1,156 on
+port paths, 617 on SRAM inputs, 611 on other ``clk`` paths and 66 on scan
+links, against the limit of 2,500. The ECO stage repairs hold only where
+an end misses its margin: on the first routed database none did, and an
+unconditional repair padded 256 ends that met it.
+
+Floorplan
+~~~~~~~~~
+
+The grade's floorplan does not size the die from its synthesized area. It
+reads the die, the core rows, the six macro places and orientations and
+every pin's layer, shape and place from release 1.2's final DEF, so a
+larger netlist raises the utilization instead of the outline: 54.4% at
+the floorplan, 55.6% after placement and 57.4% after routing, against 54%
+for the 1.067 GHz part at its floorplan. The tree keeps release 1.1's
+structure, LVT buffers and SRAM feeds.
+
 RTL freeze
 ----------
 

@@ -9,7 +9,8 @@ um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
 writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
 release 1.1 (``sme``) and of runs 23 and 24, whose figures are equal, for
-release 1.2 (``sme_eco``).
+release 1.2 (``sme_eco``), and of run 28 for release 1.3, the 1.2 GHz
+grade (``sme_1200``), whose slack figures are at 833.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -262,3 +263,23 @@ release 1.2 (``sme_eco``).
      - none: run 23's layout
      - 0
      - 6,217
+   * - ``27_grade_first_closure``
+     - 1d86018
+     - 1.2 GHz grade, synthesis to the ECO stage at 833.3 ps; sign-off
+       FAIL on the bench's ``test=core_reset`` alone (finding E6)
+     - +19.9 (sign-off); flow +11.5; placed +50.6 with ideal clocks
+     - 0
+     - +12.4 (sign-off); 2,450 hold buffers
+     - 16 tracks on 16 edges, none short
+     - 0
+     - 6,302
+   * - ``28_grade_signoff``
+     - 11c74ca
+     - sign-off of ``signoff/sme_1200.toml`` with ``--record``, PASS, and
+       the grade's own checks
+     - +19.9 (sign-off)
+     - 0
+     - +12.4 (sign-off); 2,450 hold buffers
+     - none: run 27's layout
+     - 0
+     - 6,302
