@@ -930,7 +930,12 @@ them, so the grade keeps them. Its hold buffers after each stage:
 The classes above follow each buffer chain to the pins it ends on. By the
 paths of ``make hold-buffers``, the 2,450 buffers divide into 1,156 on
 port paths, 617 on SRAM inputs, 611 on other ``clk`` paths and 66 on scan
-links, against the limit of 2,500. The ECO stage repairs hold only where
+links, against the limit of 2,500 and against 1,095, 317, 490 and 70 in
+release 1.1 (run 19). The SRAM inputs grew most: the SRAM feeds keep
+their structure, but at FF the register files now lead their registers by
+3.8 to 8.5 ps (5.6 to 10.2 ps in run 19), and their 50 ps hold time takes
+the difference in buffers (``make grade-1200-sram-timing``, run 28). The
+staging banks lead by 17.9 and 25.0 ps. The ECO stage repairs hold only where
 an end misses its margin: on the first routed database none did, and an
 unconditional repair padded 256 ends that met it.
 

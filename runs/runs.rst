@@ -283,3 +283,13 @@ grade (``sme_1200``), whose slack figures are at 833.3 ps.
      - none: run 27's layout
      - 0
      - 6,302
+   * - ``29_release_1_3``
+     - 31a389e
+     - ``make signoff`` on all three releases, then ``--release`` on all
+       three configurations, from a fresh clone; all PASS
+     - +19.9 (sign-off, grade at 833.3 ps); +64.7 (1.067 GHz)
+     - 0
+     - +12.4 (sign-off); 2,450 and 1,972 hold buffers
+     - none: runs 27 and 23's layouts, rebuilt byte-equal
+     - 0
+     - 6,302 and 6,217

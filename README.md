@@ -20,7 +20,7 @@ folder (`doc/sme_1200_layout.png`).
 | 1.0 | c7c458e | run 15, `runs/15_release_1_0.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
 | 1.1 | e5bb857 | run 22, `runs/22_release_1_1.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
 | 1.2 | 7a80c21; faults of 9a307cf | run 25, `runs/25_release_1_2.rst`; run 26 | SIGNOFF PASS on both configurations, and `--release` PASS on both, from a fresh clone (run 25); `--release` PASS on 9a307cf, which plants one more fault (run 26) |
-| 1.3 (1.2 GHz grade) | see State | run 29 | SIGNOFF PASS of `signoff/sme_1200.toml` with `--record` on run 27's database (run 28); the release run from a fresh clone is recorded in State |
+| 1.3 (1.2 GHz grade) | 31a389e | run 29, `runs/29_release_1_3.rst` | SIGNOFF PASS on all three configurations, and `--release` PASS on all three, from a fresh clone (run 29); the grade's `--record` run is run 28 |
 
 Release 1.2 is a metal-only ECO on release 1.1's routed database. The
 register handshake now closes across a fabric reset at any ratio of the core
@@ -81,7 +81,12 @@ first and SLVT only where LVT is not enough, and takes every cell with
 slack back to RVT before each hold repair. The first pass closed (run 27):
 `signoff run signoff/sme_1200.toml --record` gave SIGNOFF PASS, 30 passed
 (run 28, commit 11c74ca with the layout of run 27), and every own check of
-`make signoff-1.3` passed on its database. The RTL is unchanged. The
+`make signoff-1.3` passed on its database. Release 1.3 is commit 31a389e,
+released in run 29 from a fresh clone: `make signoff` (6,967 s) gave
+SIGNOFF PASS on `signoff/sme.toml`, `signoff/sme_eco.toml` and
+`signoff/sme_1200.toml`, each `record` check 25 of 25, with every own check
+passing on all three databases, and `--release` then passed on all three
+configurations (`runs/29_release_1_3.rst`). The RTL is unchanged. The
 locked bench's core-reset test failed at 0.8333 ns because it counts its
 wait for `FSTAT` from before the reset falls; the grade's bench copy
 (`tb/grade_1200.patch`) counts from the fall, and the locked bench's run
@@ -91,6 +96,12 @@ E6 give the test or run of each point. The 1.067 GHz part is rebuilt
 unchanged: after the Makefile took its settings from variables, a rebuild
 of releases 1.1 and 1.2 gave byte-equal final DEFs to release 1.2's
 release run.
+
+CI now also places the grade and checks it. `.ci/run` with an empty HOME
+passed 12 of 12 steps from an empty `build/` on a fresh clone of 9fdd818,
+in 688 s, against the aim of 20 minutes; the grade's four steps took 75,
+61, 21 and 141 s beside the ECO step. `signoff/pending` is empty, and no
+locked limit misstates the requirements.
 
 Release 1.2 was signed off in run 23 on commit 0db8c0c:
 `signoff run signoff/sme_eco.toml --record` gave SIGNOFF PASS (30
@@ -113,8 +124,7 @@ configurations (`runs/25_release_1_2.rst`). Its release draw left mutant
 logic); commit 9a307cf plants it as a fault, which the 10 ns case catches,
 and `signoff run signoff/sme_eco.toml --release` passed on that commit
 (run 26). `.ci/run` with an empty HOME passed 8 of 8 steps from an empty
-`build/` on a fresh clone of 83a7929, in 679 s. `signoff/pending` is empty, and no locked limit misstates
-the requirements.
+`build/` on a fresh clone of 83a7929, in 679 s.
 
 Release 1.2 changes wires only. Release 1.1's RTL, bench, constraints and
 flow scripts stay as they were, so `make` still builds its database and
