@@ -242,16 +242,18 @@ picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
 
 # SIGN-OFF
 # Each release is signed off on its own database with the project's own checks: release 1.1 with its configuration
-# as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, with its own in its own
-# build folder. The written constraints and the hold-buffer report of each run all run, whatever the first finds.
-# The hand-off views of releases 1.1 and 1.2 come from release 1.2's database, so their constraints are held to
-# that run's slack, and the grade's views to the grade's run.
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3
+# as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, and release 1.4, the
+# compact part, each with its own in its own build folder. The written constraints and the hold-buffer report of
+# each run all run, whatever the first finds. The hand-off views of releases 1.1 and 1.2 come from release 1.2's
+# database, so their constraints are held to that run's slack, and the views of the grade and of the compact part
+# to their own runs.
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
 	exit $$status
 
 signoff-1.1: $(BUILD)/eco/sme.odb
@@ -286,6 +288,22 @@ signoff-1.3: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	$(GRADE_1200) eco-handshake || status=1; \
 	exit $$status
 
+# The compact part's views and checks run in its build folder. Its abstract keeps release 1.2's pins in their edges
+# and order, in its own outline.
+COMPACT_SIGNOFF = $(BUILD)/signoff-compact
+COMPACT_CHECKS := checks check-placed check-views-lef sram-timing
+
+signoff-1.4: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+	status=0; \
+	$(COMPACT) views || status=1; \
+	signoff run signoff/sme_compact.toml --out $(COMPACT_SIGNOFF) || status=1; \
+	for target in $(COMPACT_CHECKS); do $(COMPACT) $$target || status=1; done; \
+	$(COMPACT) check-views-sdc VIEWS_SIGNOFF=$(COMPACT_SIGNOFF)/report.json || status=1; \
+	$(COMPACT) hold-buffers HOLD_ACTIVITY=$(COMPACT_SIGNOFF)/activity/activity.tcl || status=1; \
+	$(COMPACT) hold-gap GAP_SIGNOFF=$(COMPACT_SIGNOFF) || status=1; \
+	$(COMPACT) eco-handshake || status=1; \
+	exit $$status
+
 # CHECKS AND CI
 include scripts/ci.mk
 include scripts/whitebox.mk
@@ -302,3 +320,12 @@ GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_1200_BUILD) G
 
 grade-1200-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
 	$(GRADE_1200) $*
+
+# COMPACT PART
+# make compact-TARGET makes TARGET of the compact part in its own build folder, from release 1.2's patched sources and
+# final DEF (flow/grade_compact.mk).
+COMPACT_BUILD := $(BUILD)/compact
+COMPACT = $(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) GRADE_REFERENCE=$(SPARE_ECO)
+
+compact-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
+	$(COMPACT) $*
