@@ -21,8 +21,9 @@ else
 ECO_PATCHED := build/patched
 ECO_PATCHED_RTL = $(RTL_FILES)
 ECO_BENCH_FILES := $(call eco_design," ".join(design["bench"]["files"]))
-# the grade's own clk period joins the six
-ECO_CASE_PERIODS += $(call eco_design,design["clocks"][0]["period_ns"])
+# the grade's own clk period joins the six, unless it is one of them
+ECO_GRADE_PERIOD := $(call eco_design,design["clocks"][0]["period_ns"])
+ECO_CASE_PERIODS += $(filter-out $(ECO_CASE_PERIODS),$(ECO_GRADE_PERIOD))
 endif
 
 ECO_CASE_BENCH = $(MACRO_MODELS) $(ECO_BENCH_FILES)

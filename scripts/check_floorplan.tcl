@@ -15,6 +15,13 @@ set target_aspect 1.5
 set aspect_tolerance 0.02
 set channel_min 14.0
 set flush_tolerance 0.6
+if {[info exists ::env(FLUSH_TOLERANCE)] && $::env(FLUSH_TOLERANCE) ne ""} {
+  set flush_tolerance $::env(FLUSH_TOLERANCE)
+  if {![string is double -strict $flush_tolerance] || $flush_tolerance < 0} {
+    puts stderr "check_floorplan: FLUSH_TOLERANCE is not a distance in um: $flush_tolerance"
+    exit 1
+  }
+}
 set top_signal_layer M7
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef

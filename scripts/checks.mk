@@ -43,6 +43,8 @@ $(CHECKS)/netlists/%.v: $(BUILD)/%/sme.def
 FLOORPLAN_DIE ?=
 FLOORPLAN_OUTLINE_STAGES ?=
 FLOORPLAN_HELD_DIE = $(if $(FLOORPLAN_DIE),DIE='$(FLOORPLAN_DIE)' STAGE=$(FLOORPLAN_STAGE))
+# A macro edge within this distance of a core edge, in um, counts as against it.
+FLUSH_TOLERANCE ?= 0.6
 
 # $(call floorplan_outline,STAGE)
 define floorplan_outline
@@ -54,7 +56,8 @@ endef
 check-floorplan:
 	mkdir -p $(CHECKS)/floorplan
 	DESIGN=$(FLOORPLAN_DEF) CONFIG=$(FLOORPLAN_CONFIG) ITEMS=$(CHECKS)/floorplan/layout.items $(FLOORPLAN_HELD_DIE) \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl > $(CHECKS)/floorplan/layout.log 2>&1
+	  FLUSH_TOLERANCE=$(FLUSH_TOLERANCE) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  > $(CHECKS)/floorplan/layout.log 2>&1
 	$(foreach stage,$(FLOORPLAN_OUTLINE_STAGES),$(call floorplan_outline,$(stage)))
 	$(VERDICT) floorplan $(CHECKS)/floorplan/layout.items \
 	  $(foreach stage,$(FLOORPLAN_OUTLINE_STAGES),$(CHECKS)/floorplan/$(stage).items)
@@ -67,7 +70,7 @@ FLOORPLAN_BAD_KEYS = aspect layers.setting row_gaps $(if $(FLOORPLAN_DIE),die.$(
 check-floorplan-bad:
 	mkdir -p $(FLOORPLAN_BAD)
 	DESIGN=tests/cases/floorplan_bad.def CONFIG=tests/cases/floorplan_bad.mk ITEMS=$(FLOORPLAN_BAD)/layout.items \
-	  $(FLOORPLAN_HELD_DIE) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	  $(FLOORPLAN_HELD_DIE) FLUSH_TOLERANCE=$(FLUSH_TOLERANCE) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_floorplan.tcl \
 	  > $(FLOORPLAN_BAD)/layout.log 2>&1
 	if $(VERDICT) floorplan $(FLOORPLAN_BAD)/layout.items; then echo "check-floorplan passed floorplan_bad.def"; exit 1; fi
 	for key in $(FLOORPLAN_BAD_KEYS); do \
@@ -89,8 +92,10 @@ scan-chains: $(FINAL_NETLIST)
 	$(VERDICT) scan_chains $(SCAN_CHAINS_OUT)/$(FINAL_STAGE).items
 
 # PLACED DATABASE
-# Each mode's constraints are read in a session of their own. The spare clusters are those of the specification.
-SPARE_PLAN := SPARE_CLUSTERS=36 SPARE_PITCH_UM=20 \
+# Each mode's constraints are read in a session of their own. The spare clusters are those of the specification,
+# and a layout with another core sets its own count.
+SPARE_CLUSTERS ?= 36
+SPARE_PLAN := SPARE_CLUSTERS=$(SPARE_CLUSTERS) SPARE_PITCH_UM=20 \
   SPARE_MIX='tie 1 inv 2 buf 1 nand 2 nor 2 aoi 1 oai 1 aoi22 1 mux 1 flop 1'
 
 check-placed:
@@ -101,6 +106,31 @@ check-placed:
 	    $(OPENROAD_RUN) scripts/check_placed.tcl > $(CHECKS)/placed/$$mode.log 2>&1 || true; \
 	done
 	$(VERDICT) placed $(CHECKS)/placed/func.items $(CHECKS)/placed/shift.items
+
+# The placed DEF with one spare flop moved out of its cluster and one cluster's tie cut from its net, read with
+# constraints that name a port the block lacks and leave the others without delays, must fail.
+PLACED_BAD := $(CHECKS)/placed_bad
+
+.PHONY: check-placed-bad
+check-placed-bad:
+	rm -rf $(PLACED_BAD)
+	mkdir -p $(PLACED_BAD)
+	sed -f tests/cases/spares_scattered.sed $(PLACED_DEF) > $(PLACED_BAD)/sme.def
+	grep -q '^ *- spare_r03c01_flop_0 .*( 5022 150120 )' $(PLACED_BAD)/sme.def
+	! grep -q 'spare_r05c02_tie L' $(PLACED_BAD)/sme.def
+	cp $(basename $(PLACED_DEF)).dont_touch $(PLACED_BAD)/sme.dont_touch
+	DESIGN=$(PLACED_BAD)/sme.def SDC=tests/cases/placed_port_missing.sdc MODE=func $(SPARE_PLAN) ITEMS=$(PLACED_BAD)/func.items \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/check_placed.tcl > $(PLACED_BAD)/func.log 2>&1 || true
+	if $(VERDICT) placed_bad $(PLACED_BAD)/func.items; then \
+	  echo "check-placed passed the DEF edited by tests/cases/spares_scattered.sed"; exit 1; \
+	fi
+	for key in func.sdc func.check_setup spares; do \
+	  grep -q '^FAIL'$$'\t'"placed.$$key"$$'\t' $(PLACED_BAD)/func.items \
+	    || { echo "the bad placed design did not fail placed.$$key"; exit 1; }; \
+	done
+	grep -q 'r03c01 spreads over' $(PLACED_BAD)/func.items
+	grep -q 'spare_r05c02_[a-z0-9]*_[0-9]*/[A-Z0-9]* is not tied' $(PLACED_BAD)/func.items
+	echo "check-placed failed on the bad placed design, as it must"
 
 # FOUR-STATE RESET
 # The RTL instantiates the kit's clock gate, so the RTL run takes the cell models too.

@@ -5,7 +5,7 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco ci-grade-place ci-grade-equiv \
-  ci-grade-early ci-grade-placed
+  ci-grade-early ci-grade-placed ci-compact-place ci-compact-equiv ci-compact-early ci-compact-placed
 
 .PHONY: ci $(CI_STEPS)
 
@@ -77,10 +77,32 @@ ci-grade-early:
 ci-grade-placed:
 	$(MAKE) --no-print-directory grade-1200-check-placed PLACED_STAGE=place
 
+# COMPACT PART THROUGH GLOBAL PLACEMENT
+ci-compact-place:
+	rm -f $(CI_OUT)/compact_placed
+	$(MAKE) --no-print-directory compact-place
+	touch $(CI_OUT)/compact_placed
+
+# EQUIVALENCE OF THE COMPACT PART'S PLACED NETLIST
+ci-compact-equiv:
+	$(MAKE) --no-print-directory compact-equiv EQUIV_STAGE=place
+
+# EARLY SIGN-OFF ON THE COMPACT PART'S PLACED DEF
+CI_COMPACT_EARLY_OUT ?= $(COMPACT_BUILD)/signoff-ci-early
+
+ci-compact-early:
+	signoff run signoff/sme_compact.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --early $(COMPACT_BUILD)/place/sme.def --out $(CI_COMPACT_EARLY_OUT)
+
+# PLACED DESIGN OF THE COMPACT PART
+ci-compact-placed:
+	$(MAKE) --no-print-directory compact-check-placed PLACED_STAGE=place
+
 # The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
 # design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check
-# and the ECO run on the final database. The 1.2 GHz grade is placed beside them as soon as the spare-cell ECO's
-# DEF stands, and its three checks then run beside each other. A step whose input was never made counts as failed.
+# and the ECO run on the final database. The 1.2 GHz grade and the compact part are placed beside them and beside
+# each other as soon as the spare-cell ECO's DEF stands, and the three checks of each then run beside each other. A
+# step whose input was never made counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result $(CI_OUT)/*.log $(CI_OUT)/summary
@@ -97,8 +119,13 @@ ci:
 	  if [ -f $(CI_OUT)/final ]; then \
 	    step ci-scan & step ci-eco & \
 	    if [ -f $(CI_OUT)/spare_eco ]; then \
-	      step ci-grade-place; \
-	      if [ -f $(CI_OUT)/grade_placed ]; then step ci-grade-equiv & step ci-grade-early & step ci-grade-placed; fi; \
+	      { \
+	        step ci-grade-place; \
+	        if [ -f $(CI_OUT)/grade_placed ]; then step ci-grade-equiv & step ci-grade-early & step ci-grade-placed; fi; \
+	        wait; \
+	      } & \
+	      step ci-compact-place; \
+	      if [ -f $(CI_OUT)/compact_placed ]; then step ci-compact-equiv & step ci-compact-early & step ci-compact-placed; fi; \
 	    fi; \
 	  fi; \
 	fi; \

@@ -10,8 +10,9 @@ HOLD_SPEF ?= $(BUILD)/$(HOLD_STAGE)/sme.spef
 HOLD_ACTIVITY ?= $(BUILD)/signoff-full/activity/activity.tcl
 HOLD_SCOPE ?= sme_tb/dut
 HOLD_CELLS ?= hold*
-# The repair margin is the flow's own, from its settings or from the file that they include.
-FLOW_SETTING_FILES = $(filter-out $(FLOW_CONFIG),$(shell sed -n 's/^include *//p' $(FLOW_CONFIG))) $(FLOW_CONFIG)
+# The repair margin is the flow's own, from its settings or from the files that they include, read in make's order.
+setting_files = $(foreach included,$(shell sed -n 's/^include *//p' $(1)),$(call setting_files,$(included))) $(1)
+FLOW_SETTING_FILES = $(call setting_files,$(FLOW_CONFIG))
 HOLD_MARGIN := $(lastword $(shell sed -n 's/^export HOLD_SLACK_MARGIN *= *//p' $(FLOW_SETTING_FILES)))
 HOLD_REPORT = $(CHECKS)/hold_buffers
 
@@ -63,6 +64,8 @@ hold-gap:
 	rm -rf $(GAP_REPORT)
 	mkdir -p $(GAP_REPORT)
 	ls $(GAP_DATABASE)/sme.odb $(GAP_DATABASE)/sme.sdc $(GAP_DATABASE)/sme.spef > /dev/null
+	ls $(GAP_SIGNOFF)/timing/func/FF/sta.tsv $(GAP_SIGNOFF)/timing/shift/FF/sta.tsv > /dev/null
+	test -n '$(GAP_KNOWN_END)' || { echo "hold-gap: no known end in the sign-off run $(GAP_SIGNOFF)"; exit 1; }
 	for estimate in $(GAP_ESTIMATES); do \
 	  $(ORFS) NUM_CORES=$(GAP_THREADS) WORK_HOME=$(abspath $(GAP_REPORT))/orfs RESULTS_DIR=$(abspath $(GAP_DATABASE)) \
 	    run RUN_SCRIPT=scripts/hold_gap.tcl RUN_LOG_NAME_STEM=hold_gap_$$estimate SME_GAP_ESTIMATE=$$estimate \

@@ -60,12 +60,123 @@ def shape_text(shape):
     return f"{layer} {' '.join(f'{value:g}' for value in rectangle)}"
 
 
+def hold_places(pins, reference_pins):
+    """The item that holds each pin to the reference's layers and rectangles."""
+    moved = []
+    for name in sorted(set(pins) & set(reference_pins)):
+        ours, theirs = pins[name], reference_pins[name]
+        if ours["shapes"] != theirs["shapes"]:
+            lost = sorted(theirs["shapes"] - ours["shapes"])
+            found = sorted(ours["shapes"] - theirs["shapes"])
+            moved.append(f"{name}: {shape_text(found[0]) if found else 'no shape'} where the reference has "
+                         f"{shape_text(lost[0]) if lost else 'no shape'}")
+        elif (ours["direction"], ours["use"]) != (theirs["direction"], theirs["use"]):
+            moved.append(f"{name}: {ours['direction']} {ours['use']} where the reference has "
+                         f"{theirs['direction']} {theirs['use']}")
+    shapes = sum(sum(pin["shapes"].values()) for pin in pins.values())
+    return ("FAIL" if moved else "PASS", "views_lef.shapes", str(len(moved)),
+            f"pins whose layer, rectangle, direction or use differ: {'; '.join(moved[:4])}" if moved
+            else f"{shapes} pin shapes on the reference's layers and rectangles")
+
+
+def is_supply(pin):
+    return pin["use"] in ("POWER", "GROUND")
+
+
+def pin_edges(size, pins):
+    """Edge, place along it and distance from it of each signal pin, from the box around its shapes."""
+    width, height = size
+    edges = {}
+    for name, pin in pins.items():
+        if is_supply(pin) or not pin["shapes"]:
+            continue
+        rectangles = [rectangle for _, rectangle in pin["shapes"]]
+        left = min(rectangle[0] for rectangle in rectangles)
+        bottom = min(rectangle[1] for rectangle in rectangles)
+        right = max(rectangle[2] for rectangle in rectangles)
+        top = max(rectangle[3] for rectangle in rectangles)
+        distances = {"west": left, "east": width - right, "south": bottom, "north": height - top}
+        edge = min(distances, key=distances.get)
+        along = (bottom + top) / 2 if edge in ("west", "east") else (left + right) / 2
+        edges[name] = (edge, along, distances[edge])
+    return edges
+
+
+def hold_order(size, pins, reference_size, reference_pins):
+    """Items that hold each pin to the reference's edge, its order along that edge and its layers."""
+    items = []
+    common = sorted(set(pins) & set(reference_pins))
+    ours = pin_edges(size, pins)
+    theirs = pin_edges(reference_size, reference_pins)
+
+    # EDGES
+    wrong = []
+    for name in common:
+        if name not in theirs:
+            continue
+        if name not in ours:
+            wrong.append(f"{name} has no signal shape")
+            continue
+        edge, _, distance = ours[name]
+        if edge != theirs[name][0]:
+            wrong.append(f"{name} on the {edge} edge, the reference's on the {theirs[name][0]}")
+        elif distance > 0.001:
+            wrong.append(f"{name} {distance:g} um inside the {edge} edge")
+    counts = {}
+    for name in common:
+        if name in theirs:
+            counts[theirs[name][0]] = counts.get(theirs[name][0], 0) + 1
+    items.append(("FAIL" if wrong else "PASS", "views_lef.edges", str(len(wrong)),
+                  f"pins off the reference's edge: {'; '.join(wrong[:4])}" if wrong else
+                  "every signal pin on the reference's edge: "
+                  + ", ".join(f"{counts[edge]} {edge}" for edge in sorted(counts))))
+
+    # ORDER ALONG EACH EDGE
+    # Pins that share a place keep any order among themselves.
+    reversed_pairs = []
+    checked = 0
+    for edge in ("north", "south", "west", "east"):
+        names = [name for name in common if name in ours and name in theirs
+                 and ours[name][0] == edge and theirs[name][0] == edge]
+        rank = {along: index for index, along in enumerate(sorted({theirs[name][1] for name in names}))}
+        names.sort(key=lambda name: (ours[name][1], rank[theirs[name][1]]))
+        checked += len(names)
+        for first, second in zip(names, names[1:]):
+            if rank[theirs[first][1]] > rank[theirs[second][1]]:
+                reversed_pairs.append(f"{first} before {second} on the {edge} edge")
+    items.append(("FAIL" if reversed_pairs else "PASS", "views_lef.order", str(len(reversed_pairs)),
+                  f"neighbours in the reverse of the reference's order: {'; '.join(reversed_pairs[:4])}"
+                  if reversed_pairs else f"{checked} pins in the reference's order along their edges"))
+
+    # LAYERS
+    changed = []
+    for name in common:
+        mine, reference = pins[name], reference_pins[name]
+        layers = sorted({layer for layer, _ in mine["shapes"]})
+        reference_layers = sorted({layer for layer, _ in reference["shapes"]})
+        if layers != reference_layers:
+            changed.append(f"{name}: {' '.join(layers) or 'no layer'} where the reference has "
+                           f"{' '.join(reference_layers)}")
+        elif (mine["direction"], mine["use"]) != (reference["direction"], reference["use"]):
+            changed.append(f"{name}: {mine['direction']} {mine['use']} where the reference has "
+                           f"{reference['direction']} {reference['use']}")
+    items.append(("FAIL" if changed else "PASS", "views_lef.layers", str(len(changed)),
+                  f"pins whose layer, direction or use differ: {'; '.join(changed[:4])}" if changed
+                  else f"{len(common)} pins on the reference's layers, with its direction and use"))
+    return items
+
+
 def main():
     parser = argparse.ArgumentParser(description="Hold an abstract's outline and pins to those of a reference.")
     parser.add_argument("lef")
     parser.add_argument("--reference", required=True)
     parser.add_argument("--top", default="sme")
     parser.add_argument("--items", required=True)
+    parser.add_argument("--size", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="hold the outline to this size, um, instead of the reference's")
+    parser.add_argument("--pins", choices=("places", "order"), default="places",
+                        help="hold each pin to the reference's layer and rectangle (places), or to its edge, its "
+                             "order along that edge and its layer (order)")
     args = parser.parse_args()
 
     items = []
@@ -74,8 +185,13 @@ def main():
         reference_size, reference_pins = read_abstract(args.reference, args.top)
 
         # OUTLINE
-        items.append(("PASS" if size == reference_size else "FAIL", "views_lef.size", f"{size[0]:g}x{size[1]:g}",
-                      f"macro size, um, the reference's is {reference_size[0]:g}x{reference_size[1]:g}"))
+        if args.size:
+            held = all(abs(value - target) <= 0.0005 for value, target in zip(size, args.size))
+            items.append(("PASS" if held else "FAIL", "views_lef.size", f"{size[0]:g}x{size[1]:g}",
+                          f"macro size, um, held to {args.size[0]:g}x{args.size[1]:g}"))
+        else:
+            items.append(("PASS" if size == reference_size else "FAIL", "views_lef.size", f"{size[0]:g}x{size[1]:g}",
+                          f"macro size, um, the reference's is {reference_size[0]:g}x{reference_size[1]:g}"))
 
         # PIN NAMES
         missing = sorted(set(reference_pins) - set(pins))
@@ -85,22 +201,10 @@ def main():
         items.append(("FAIL" if problems else "PASS", "views_lef.pins", str(len(pins)),
                       "; ".join(problems) or f"the reference's {len(reference_pins)} pins"))
 
-        # LAYERS AND RECTANGLES
-        moved = []
-        for name in sorted(set(pins) & set(reference_pins)):
-            ours, theirs = pins[name], reference_pins[name]
-            if ours["shapes"] != theirs["shapes"]:
-                lost = sorted(theirs["shapes"] - ours["shapes"])
-                found = sorted(ours["shapes"] - theirs["shapes"])
-                moved.append(f"{name}: {shape_text(found[0]) if found else 'no shape'} where the reference has "
-                             f"{shape_text(lost[0]) if lost else 'no shape'}")
-            elif (ours["direction"], ours["use"]) != (theirs["direction"], theirs["use"]):
-                moved.append(f"{name}: {ours['direction']} {ours['use']} where the reference has "
-                             f"{theirs['direction']} {theirs['use']}")
-        shapes = sum(sum(pin["shapes"].values()) for pin in pins.values())
-        items.append(("FAIL" if moved else "PASS", "views_lef.shapes", str(len(moved)),
-                      f"pins whose layer, rectangle, direction or use differ: {'; '.join(moved[:4])}" if moved
-                      else f"{shapes} pin shapes on the reference's layers and rectangles"))
+        if args.pins == "order":
+            items += hold_order(size, pins, reference_size, reference_pins)
+        else:
+            items.append(hold_places(pins, reference_pins))
     except (OSError, ValueError, AbstractError) as error:
         items.append(("FAIL", "views_lef.run", "", f"{type(error).__name__}: {error}"))
 

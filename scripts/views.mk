@@ -31,25 +31,31 @@ check-views-bad:
 
 # OUTLINE AND PINS OF ANOTHER LAYOUT
 # An abstract that must fill the slot of another layout keeps its size and every pin's layer and rectangle, held to
-# the abstract in VIEWS_LEF_REFERENCE.
+# the abstract in VIEWS_LEF_REFERENCE. A layout in an outline of its own sets VIEWS_LEF_HOLD to hold the size to its
+# die and each pin only to the reference's edge, order along that edge and layer.
 VIEWS_LEF_REFERENCE ?=
+VIEWS_LEF_HOLD ?=
 
 check-views-lef:
 	mkdir -p $(VIEWS_CHECKS)
-	python3 scripts/lef_outline.py $(VIEWS)/sme.lef --reference '$(VIEWS_LEF_REFERENCE)' \
+	python3 scripts/lef_outline.py $(VIEWS)/sme.lef --reference '$(VIEWS_LEF_REFERENCE)' $(VIEWS_LEF_HOLD) \
 	  --items $(VIEWS_CHECKS)/lef.items | tee $(VIEWS_CHECKS)/lef.txt || true
 	$(VERDICT) views_lef $(VIEWS_CHECKS)/lef.items
 
-# The abstract grown by a row, with one pin left out, one moved and one on another layer.
+# The abstract grown by a row, with one pin left out, one moved and one on another layer. A layout that sets
+# VIEWS_LEF_HOLD sets its own edit and the items that the edit must fail.
+VIEWS_LEF_BAD_EDIT ?= tests/cases/views_lef_moved.sed
+VIEWS_LEF_BAD_KEYS ?= size pins shapes
+
 check-views-lef-bad:
 	mkdir -p $(VIEWS_CHECKS)/bad
-	sed -f tests/cases/views_lef_moved.sed $(VIEWS)/sme.lef > $(VIEWS_CHECKS)/bad/sme.lef
-	python3 scripts/lef_outline.py $(VIEWS_CHECKS)/bad/sme.lef --reference '$(VIEWS_LEF_REFERENCE)' \
+	sed -f $(VIEWS_LEF_BAD_EDIT) $(VIEWS)/sme.lef > $(VIEWS_CHECKS)/bad/sme.lef
+	python3 scripts/lef_outline.py $(VIEWS_CHECKS)/bad/sme.lef --reference '$(VIEWS_LEF_REFERENCE)' $(VIEWS_LEF_HOLD) \
 	  --items $(VIEWS_CHECKS)/bad/lef.items > $(VIEWS_CHECKS)/bad/lef.txt || true
 	if $(VERDICT) views_lef_bad $(VIEWS_CHECKS)/bad/lef.items; then \
-	  echo "check-views-lef passed the abstract edited by tests/cases/views_lef_moved.sed"; exit 1; \
+	  echo "check-views-lef passed the abstract edited by $(VIEWS_LEF_BAD_EDIT)"; exit 1; \
 	fi
-	for key in size pins shapes; do \
+	for key in $(VIEWS_LEF_BAD_KEYS); do \
 	  grep -q '^FAIL'$$'\t'"views_lef.$$key"$$'\t' $(VIEWS_CHECKS)/bad/lef.items \
 	    || { echo "the edited abstract did not fail views_lef.$$key"; exit 1; }; \
 	done
