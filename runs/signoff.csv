@@ -45,6 +45,29 @@ sme_1200,setup_slack_ns,0.01993
 sme_1200,synth_cells,29058
 sme_1200,timed_endpoints,43478
 sme_1200,wire_length_um,234442
+sme_compact,bench_chain_interval_r4_aligned,4
+sme_compact,bench_chain_interval_r4_unaligned,4
+sme_compact,bench_chain_interval_r5_aligned,5
+sme_compact,bench_chain_interval_r5_unaligned,5
+sme_compact,bench_channels,4
+sme_compact,bench_cycles,2514
+sme_compact,bench_issue_interval_cycles,8
+sme_compact,bench_macs_per_cycle,32
+sme_compact,bench_stall_credit_cycles,0
+sme_compact,bench_writeback_interval_cycles,8
+sme_compact,cell_area_um2,6251.29
+sme_compact,core_area_um2,15569.1
+sme_compact,die_area_um2,16124.3
+sme_compact,excepted_endpoints,1400
+sme_compact,exceptions,13
+sme_compact,hold_slack_ns,0.011662
+sme_compact,max_delays_ns,3.4375
+sme_compact,period_ns,0.9375
+sme_compact,power_mw,63.6685
+sme_compact,setup_slack_ns,0.01762
+sme_compact,synth_cells,28535
+sme_compact,timed_endpoints,43478
+sme_compact,wire_length_um,227413
 sme_eco,bench_chain_interval_r4_aligned,4
 sme_eco,bench_chain_interval_r4_unaligned,4
 sme_eco,bench_chain_interval_r5_aligned,5
