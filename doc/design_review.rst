@@ -14,7 +14,9 @@ the frozen RTL and the interface gave D1 to D5, and the random probe of the
 handshake that followed its sign-off gave P1 to P3 (run 24). A reading of
 the plan of release 1.3, the 1.2 GHz grade, against release 1.2's scripts,
 constraints and records gave E1 to E5, and the grade's first sign-off gave
-E6 (run 27). The table keeps
+E6 (run 27). A reading of the plan of release 1.4, the compact part,
+against release 1.2's floorplan, pin, supply and spare-cell scripts gave F1
+to F3, and the compact part's first sign-off gave F4 (run 30). The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -549,3 +551,74 @@ that part of the fix is still without a test.
        miss.
      - Passes with the grade's bench (run 28); listed miss with the locked
        bench (run 27)
+   * - F1
+     - The 1.067 GHz floorplan sizes the die from the synthesized area and
+       chooses 193 steps for the compact part (104.22 x 156.33 um,
+       16,293 um2), which fails the die goal of 16,130 um2. With the die
+       fixed instead, a netlist that the rows left by the macro halos
+       cannot hold at the placement density of 0.62 is found only when
+       placement or routing fails on it.
+     - High
+     - The die is a setting of the compact part, 192 steps of 0.54 x
+       0.81 um (103.68 x 155.52 um). The floorplan stops with an error
+       when the cells exceed what the rows clear of the halos hold at the
+       global placement density, rather than growing the die. In run 30
+       the rows held 6,524.8 um2 for 5,711.9 um2 of cells.
+     - The floorplan's report; ``make compact-check-floorplan`` (33 of
+       33); the die goal in sign-off on ``signoff/sme_compact.toml``.
+     - Passes (run 31): die goal 16,124 of at most 16,130 um2
+   * - F2
+     - Moved with the core's east edge (9.18 um, 191.25 M5 pitches), every
+       macro pin lands a quarter M5 pitch off its track, and a move of that
+       kind once gave 476 router violations at the mirrored register-file
+       pins. Left at its height, staging bank 0 stands 13.75 um beyond the
+       compact core's top edge.
+     - High
+     - Every macro moves west by 22 steps of 0.432 um (9.504 um), a whole
+       number of sites and of M3 and M5 pitches. The staging stack moves
+       south by 7 steps of eight rows (15.12 um), a whole number of M4
+       pitches. The upright supply straps move with the macros, modulo
+       their pitch.
+     - Detailed routing with 0 violations; sign-off ``drc`` and
+       ``routing`` on ``signoff/sme_compact.toml``.
+     - Passes (runs 30 and 31)
+   * - F3
+     - On the compact core the north row of spare-cluster centres lies
+       3.36 um under the core's top edge, within the 5 um margin. Release
+       1.2's rule drops such a centre, so no cluster lies within 23 um of
+       the north edge, where the register handshake lives.
+     - Medium
+     - A centre closer than 5 um to the core's edge moves inward to the
+       margin instead (the north row from 150 to 148.36 um). The grid
+       keeps 35 clusters, 455 cells.
+     - The placed-design check in CI on the compact part
+       (``make compact-check-placed``): 35 clusters, every point of the
+       cell area within 8.7 um of a cluster against the rule of 20 um.
+     - Passes (runs 30 and 31)
+   * - F4
+     - Both modes hold ``scan_en`` by case analysis, so the flow's timer
+       propagates no transition on its tree, and neither design repair nor
+       the flow's own slew count looks at it. Sign-off found 13 pins over
+       the 320 ps limit at SS in both modes, all on one net where an
+       ``INVx1`` drives 12 loads across 25 x 87 um, the worst at
+       436.6 ps. The 1.2 GHz grade's flow has the same blind spot. Its
+       sign-off found no slew miss (run 28), so its layout stands as
+       released.
+     - High
+     - For one design repair the case analysis of ``scan_en`` and
+       ``test_mode`` is lifted in both modes and then set again as the
+       constraints give it, on the global routes and in the ECO stage.
+     - Sign-off ``electrical`` (``slew/func/SS``, ``slew/shift/SS``) on
+       ``signoff/sme_compact.toml``; the flow's slew count with the test
+       controls free, 13 before the repair on the global routes and 0
+       after.
+     - Passes (run 31): worst slew 253.3 ps at SS
+
+Release 1.3's records give the flow's hold-buffer counts by class (run 27)
+beside those of ``make hold-buffers`` without saying that the two classify
+differently. The flow follows each buffer chain to the pins it ends on,
+and ``make hold-buffers`` classes a buffer by the start and end of the hold
+path that it serves, so a buffer on an input port's path is ``data`` or
+``sram`` in the first and a port buffer in the second. The specification
+(Compact part, Vt and hold) and the compact part's run records name both
+definitions wherever the two stand side by side.

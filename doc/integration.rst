@@ -486,3 +486,109 @@ of which the SRAMs' 53.4 mW is an estimate from their stated power, and
 its static drop is at most 1.09% on either rail with the grade's macro
 power (run 28).
 Its 2,450 hold buffers take 204.4 um2 and 935 uW per instance.
+
+Compact part
+------------
+
+Release 1.4 adds a compact part of the 1.067 GHz block for a GPU floorplan
+that packs the execution units closer. Its function, ports, clocks, port
+budgets, modes and scan ports are release 1.2's, so the budgets of Clocks
+and port timing apply, and software sees ``ID`` version 1. The slot
+changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Compact part
+   * - Die
+     - 112.86 x 169.29 um, 19,106 um2
+     - 103.68 x 155.52 um, 16,124 um2
+   * - Core, four rows inside the die
+     - 110.70 x 167.13 um
+     - 101.52 x 153.36 um
+   * - Area saved per instance, and over 32
+     - 
+     - 2,982 um2 (15.6%), 95,424 um2
+
+Pin places
+~~~~~~~~~~
+
+Every one of the 585 signal pins keeps its edge, its layer, its shape and
+its order along the edge from release 1.2, so the ports stand in the same
+groups as in Pins. Their places are new. Along each edge the pins are
+spread over the range that the macros leave free, in proportion to their
+places in release 1.2, each on a track of its own and at least two tracks
+from its neighbour. Distances count from the die's south-west corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Pins from, to (um)
+     - Free range (um)
+     - Release 1.2, pins from, to (um)
+   * - North
+     - 163
+     - M5
+     - 2.028 to 67.020
+     - 2.0 to 67.026
+     - 2.028 to 76.524
+   * - South
+     - 19
+     - M5
+     - 2.124 to 29.628
+     - 2.0 to 29.664
+     - 2.124 to 39.084
+   * - West
+     - 403
+     - M4
+     - 2.028 to 141.612
+     - 2.0 to 153.52
+     - 2.028 to 154.188
+
+The east edge has no pins. ``make compact-check-views-lef`` checks the
+compact abstract's size of 103.68 x 155.52 um and its 587 pins (163 on
+the north edge, 19 on the south and 403 on the west), and holds the order
+and layers of the 585 signal pins to release 1.2's abstract. It passed 5
+of 5 (run 31).
+
+Supply pins
+~~~~~~~~~~~
+
+VDD and VSS come up as straps on M9, 1.6 um wide at a 10.8 um pitch, as
+in release 1.2. There are 9 VDD and 9 VSS straps across the core. The
+grid puts the first M9 strap at an offset of 5.296 um in its pitch
+(4.0 um in release 1.2), because the upright straps moved west with the
+macros by 9.504 um. The chip grid joins the straps on M9, and M8 and M9
+carry power only. At sign-off the static drop inside the
+block is 0.98% on VDD and 0.99% on VSS, with 2.5 and 4 mW per macro, and
+the block draws 63.67 mW at TT in the workload, of which the SRAMs'
+47.57 mW is an estimate (run 31).
+
+Views
+~~~~~
+
+``make compact-views`` writes the compact part's views into
+``build/compact/views`` from its ECO database, with the same files as the
+table in Views: ``sme.gds``, ``sme.lef``, ``sme_ss.lib`` and
+``sme_ff.lib`` with their clock files, ``sme.v``, ``sme_ss.spef`` and
+``sme_ff.spef``, ``sme_func.sdc`` and ``sme_shift.sdc`` as sign-off reads
+them, ``sme_model.sdc``, and the scan chain order in ``scan_chains.tsv``
+and ``scan_chains.f``. The chains are stitched on the compact part's own
+clock tree, so only this order is valid for it. The constraints come from
+``constraints/sme_compact_func.sdc`` and
+``constraints/sme_compact_shift.sdc``, with the port budgets of the
+1.067 GHz part.
+
+``make compact-check-views`` holds the views to each other and to the port
+budgets, and passed 55 of 55 (run 31). ``make compact-check-views-sdc``
+holds the written constraints to the compact part's own sign-off
+(``build/signoff-compact``), and passed 35 of 35 (run 31). The largest
+difference is -12.8 ps, on shift setup at SS, and in ``func`` it is
+-11.9 ps on output setup at SS, against a limit of 18.75 ps. The compact
+part's 2,459 hold buffers take 205.0 um2 and 836 uW per instance, 26.8 mW
+over 32 instances.

@@ -950,6 +950,452 @@ the floorplan, 55.6% after placement and 57.4% after routing, against 54%
 for the 1.067 GHz part at its floorplan. The tree keeps release 1.1's
 structure, LVT buffers and SRAM feeds.
 
+Compact part
+------------
+
+Release 1.4 is area recovery for the 1.067 GHz part. It is the same engine
+at 937.5 ps in a slot about 16% smaller, so that the GPU can pack its 32
+execution units closer. It carries release 1.2's function (the frozen RTL
+with the handshake patch, ``ID`` version 1) and every limit of the
+specification for the 1.067 GHz part, including the ports' edges and their
+order along each edge. It is synthesized and laid out in its own build
+folder (``make compact-TARGET``) with the 1.2 GHz grade's flow at
+937.5 ps, and releases 1.1 to 1.3 are rebuilt unchanged beside it.
+
+Outline and rows
+~~~~~~~~~~~~~~~~
+
+The die keeps the aspect of 1.5 : 1 and is a whole number of steps of
+0.54 x 0.81 um, as in the 1.067 GHz part, whose die is 209 steps. We take
+192 steps, 103.68 x 155.52 um (16,124 um2), under the die goal of
+16,130 um2. The core lies four rows (1.08 um) inside the die on every
+side, 101.52 x 153.36 um (15,569 um2). The die is a setting of the compact
+part. The sizing loop of the 1.067 GHz floorplan would choose 193 steps
+(16,293 um2) from the synthesized area and fail the goal.
+
+The cells must fit into the rows that the 2 um halos of the macros leave,
+at the global placement density of 0.62. The floorplan computes both
+figures and stops with an error when the cells exceed what the rows hold,
+rather than growing the die or failing later on a utilization figure. The
+cells at the floorplan, scan flops in, fill 87.5% of that room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Run 30
+   * - Rows clear of the macro halos
+     - about 10,627 um2
+     - 10,523.9 um2
+   * - Cells that they hold at a density of 0.62
+     - about 6,589 um2
+     - 6,524.8 um2
+   * - Cells at the floorplan, with scan flops
+     - 
+     - 5,711.9 um2
+   * - Utilization at the floorplan
+     - about 64.6%
+     - 64.3%
+   * - Utilization after placement
+     - about 66.1%
+     - 65.7%
+   * - Utilization after routing
+     - about 68.2%
+     - 67.8%
+
+Utilization counts cells, taps and macros over the core, as
+``make compact-check-floorplan`` does. The floorplan's own report leaves
+the taps out and gives 63.9%. Each figure came out 0.3 to 0.4 points
+under the plan's.
+
+Macro places
+~~~~~~~~~~~~
+
+The macros keep their data-flow places: the staging banks stacked at the
+north-east corner facing west, and the four accumulator halves along the
+south edge at the east with their channels between them. Each macro moves
+west of its place in release 1.2 by 22 steps of 0.432 um (9.504 um). One
+step is 8 sites, 12 M3 pitches and 9 M5 pitches, so every macro pin meets
+the M3, M4 and M5 tracks and the sites exactly as in release 1.2. The
+core's east edge itself moves 9.18 um (from 111.78 to 102.6 um), which is
+191.25 M5 pitches. A macro moved with the edge would put every pin a
+quarter pitch off its M5 track, and a move of that kind once gave 476
+router violations at the mirrored register-file pins. The macros therefore
+end 0.324 um short of the core's east edge.
+
+The core's top edge comes down 13.77 um (from 168.21 to 154.44 um), so
+staging bank 0 would stand 13.75 um beyond it. Both staging banks move
+south together by whole steps of eight rows (2.16 um, also 45 M4 pitches),
+which keeps their M4 pins on their tracks and the gap between the banks.
+Seven steps (15.12 um, 56 rows, 315 M4 pitches) are enough. Bank 0's top
+then lies 1.368 um under the core's top edge (0.018 um in release 1.2).
+That gap is within the 2 um row halo, so no row lies between the bank and
+the edge, and the floorplan check counts the bank as flush. The
+accumulator halves keep their height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Release 1.2, lower left (um)
+     - Compact part, lower left (um)
+     - Orientation
+   * - Accumulator bank 0, half 0
+     - 41.168, 1.104
+     - 31.664, 1.104
+     - MY
+   * - Accumulator bank 0, half 1
+     - 67.996, 1.104
+     - 58.492, 1.104
+     - R0
+   * - Accumulator bank 1, half 0
+     - 76.592, 1.104
+     - 67.088, 1.104
+     - MY
+   * - Accumulator bank 1, half 1
+     - 103.420, 1.104
+     - 93.916, 1.104
+     - R0
+   * - Staging bank 0
+     - 78.530, 121.392
+     - 69.026, 106.272
+     - R0
+   * - Staging bank 1
+     - 78.530, 74.064
+     - 69.026, 58.944
+     - R0
+
+The logic gets the west and the middle of the core, about 68 um wide
+beside the staging banks.
+
+Pins
+~~~~
+
+Each of the 585 signal pins keeps its edge, its layer (M4 on the west
+edge, M5 on the north and south edges), its shape and its order along the
+edge from release 1.2's final DEF. Along each edge the pins are spread
+over the range that the macros leave free, as release 1.2's pin script set
+it: from 2 um inside the die's corner to 2 um short of the first macro on
+the north and south edges, and 2 um inside both corners on the west edge.
+A pin's new place is in proportion to its old one, and it moves only by
+whole tracks, so each pin stays on its own track.
+
+Two passes keep the pins apart. A forward pass from the low end keeps each
+pin at least two tracks after the one before it. A backward pass from the
+high end then pulls the last pins back inside the range, two tracks apart.
+With the forward pass alone, ``ahb_haddr[0]`` on the north edge landed
+at 67.068 um against the range's end at 67.026 um, and the pin script
+stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Free range, compact (um)
+     - Pins span, compact (um)
+     - Free range, release 1.2 (um)
+     - Pins span, release 1.2 (um)
+   * - North
+     - 163
+     - M5
+     - 2.0 to 67.026
+     - 2.028 to 67.020
+     - 2.0 to 76.53
+     - 2.028 to 76.524
+   * - South
+     - 19
+     - M5
+     - 2.0 to 29.664
+     - 2.124 to 29.628
+     - 2.0 to 39.168
+     - 2.124 to 39.084
+   * - West
+     - 403
+     - M4
+     - 2.0 to 153.52
+     - 2.028 to 141.612
+     - 2.0 to 167.29
+     - 2.028 to 154.188
+
+Sign-off's ``frozen`` check holds every port and the pin order to release
+1.2's final DEF.
+
+Spare cells
+~~~~~~~~~~~
+
+The clusters keep their mix and their 20 um grid. On the compact core the
+grid's north row of centres, at 150 um above the core's bottom edge, lies
+3.36 um under the core's top edge and so within the 5 um margin. Release
+1.2's rule drops such a centre, and the north edge, where the register
+handshake lives, would lose its spares. A centre closer than 5 um to the
+core's edge now moves inward to that margin instead (the north row to
+148.36 um). Centres near a macro move clear of it as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Compact part
+   * - Clusters
+     - 36
+     - 35
+   * - Spare cells
+     - 468
+     - 455
+   * - Share of the other cells
+     - 
+     - 1.48% of 30,708
+   * - Farthest point of the cell area from a cluster
+     - 
+     - 8.7 um
+
+The placed-design check holds the cluster count at 35 and every point of
+the cell area within 20 um of a cluster.
+
+Supply mesh
+~~~~~~~~~~~
+
+The supply grid is the 1.067 GHz part's on the compact core. The upright
+straps on M5, M7 and M9 start as far west as the macros moved, taken
+modulo their pitch, so that every strap keeps its place over the macros.
+The horizontal straps on M6 and M8 keep their offsets. The macro grids
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Offset, release 1.2 (um)
+     - Offset, compact part (um)
+   * - M5
+     - 5.4
+     - 0.3
+     - 1.596
+   * - M7
+     - 5.4
+     - 2.0
+     - 3.296
+   * - M9
+     - 10.8
+     - 4.0
+     - 5.296
+
+M8 and M9 keep their pitch of 10.8 um and width of 1.6 um. That gives 9
+VDD and 9 VSS straps on M9 across the core, which are the block's supply
+pins, and 14 VDD and 14 VSS straps on M8 up it. At sign-off the static
+drop is 0.98% on VDD and 0.99% on VSS, with 2.5 and 4 mW per macro (run
+31).
+
+Routing
+~~~~~~~
+
+At about 68% the gather's 256-bit extraction and the array's operand
+buses meet the most routing demand, so each layout change is judged at
+global route. Global routing must end with no overflow short of tracks, and cell
+padding or density screens are set only where its congestion map shows
+the need. Signals stay on M1 to M7.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route (run 30)
+     - Tracks over
+     - Edges
+     - Edges short of tracks
+   * - First routes
+     - 30,126
+     - 4,010
+     - 3,196
+   * - After the router's own passes
+     - 14
+     - 14
+     - 0
+
+The 14 routing cells over capacity, each by one track, lie at two macro
+pin edges: the west pin edge of accumulator bank 0, half 1 at its bottom
+(x 58.1 to 61.6 um, y 1.1 to 4.0 um, capacity 3 to 6 tracks), and the
+channel in front of the staging banks' pins (x 66.7 to 69.5 um, at y 90.1
+and 106.0 um). After the repairs the report names 11 cells. The congestion
+map of run 30 shows no hot spot away from the macro pin edges, so no
+padding or density screen was set. Detailed routing ended with no
+violation.
+
+Slew of the test controls
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both modes hold ``scan_en`` by case analysis, at 0 in ``func`` and at 1
+in ``shift``, as sign-off does. The timer then propagates no transition
+on the ``scan_en`` tree, so neither design repair nor the flow's own slew
+count looks at that tree. Sign-off measures slew on every pin all the
+same. In run 30 it found 13 pins over its limit of 320 ps at SS in both
+modes, all on one net of the ``scan_en`` tree, where an ``INVx1``
+(``rebuffer543``) drives 12 loads across 25 x 87 um. The worst was
+436.6 ps. With the case analysis lifted, the flow counts the same 13 pins
+at 444 to 456 ps.
+
+The repair lifts the case analysis of ``scan_en`` and ``test_mode`` in
+both modes for one design repair, which then buffers their trees like any
+other net, and sets it again as the constraints give it. It runs on the
+global routes before the grade's repair, and in the ECO stage after the
+ECO's own design repair. Each reports the slew misses before and after.
+In run 31 the global routes had 13 misses and none after the repair, and
+the ECO stage none before or after. Sign-off then found the worst slew at
+253.3 ps.
+
+Vt and hold
+~~~~~~~~~~~
+
+The Vt plan is the grade's. Setup repair takes LVT first, and Vt recovery
+takes every LVT and SLVT logic cell that keeps 15 ps of setup slack on
+RVT back to RVT before each hold repair. The placement stage itself chose
+848 SLVT cells before these repairs run. The LVT pass left 38.7 ps after
+the tree and 39.7 ps on the global routes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (runs 30 and 31)
+     - RVT
+     - LVT
+     - SLVT
+     - Worst setup, ps
+   * - After the tree, before repair
+     - 85.9%
+     - 11.4%
+     - 2.7%
+     - 
+   * - After setup repair (LVT pass only)
+     - 94.1%
+     - 5.4%
+     - 0.5%
+     - 38.7
+   * - After recovery
+     - 96.2%
+     - 3.4%
+     - 0.4%
+     - 15.1
+   * - Global routes, after recovery
+     - 96.5%
+     - 3.1%
+     - 0.4%
+     - 15.7
+   * - ECO, after recovery (run 31)
+     - 96.7%
+     - 2.9%
+     - 0.4%
+     - 15.0
+
+``make vt-mix`` gives 0.37% SLVT and 95.91% RVT of 33,994 cells on the
+signed-off database, against at most 28% and at least 35%. The hold
+repairs keep the grade's margins of 13 ps after the tree and on the global
+routes and 8 ps in the ECO stage. ``make compact-hold-gap`` on the
+signed-off database (run 31) gives worst gaps, among the ends within 40 ps
+of the margin, of -20.6 ps on the placement estimate, -13.7 ps on the
+global routes and -4.7 ps on the extracted wires, against -14.8, -9.2 and
+-4.0 ps in the grade. The ECO stage's margin of 8 ps still covers the
+extracted wires with the allowance of 2 ps.
+
+The global routes' gap now exceeds their margin of 13 ps by 0.7 ps, and
+the rule of the worst gap plus 2 ps would ask for 16 ps there. The margin
+stays at 13 ps, a departure from that rule. A wider margin pads ends that
+the extracted wires do not need, and the block has only 41 hold buffers
+left under its limit of 2,500. Any end that the global routes leave short
+is timed again on the extracted wires and repaired to 8 ps in the ECO
+stage. In run 31 none was, and sign-off found +11.7 ps of hold at FF.
+
+The flow counts the hold buffers by class after each stage. Its classes
+follow each buffer chain to the pins it ends on. A chain that reaches an
+output port counts as ``port``, else one that reaches an SRAM pin as
+``sram``, else one that reaches any other data pin as ``data``, and one
+that reaches only scan inputs as ``scan_link``. No chain of the compact
+part ends on a port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage (runs 30 and 31)
+     - Hold buffers
+     - Scan links
+     - Data
+     - SRAM inputs
+   * - After the tree
+     - 1,743
+     - 54
+     - 1,010
+     - 679
+   * - After global routing
+     - 2,459
+     - 69
+     - 1,687
+     - 703
+   * - After the ECO
+     - 2,459
+     - 69
+     - 1,687
+     - 703
+
+``make hold-buffers`` classes the same buffers differently, by the start
+and end of the hold path that each one serves. A path that starts or ends
+at a port is a port path, whatever pin the buffer chain ends on, and the
+other paths count by their end (SRAM input, scan link, or a functional
+path of ``clk`` or ``hclk``). The buffers on input ports' paths are
+therefore ``data`` or ``sram`` in the flow's count and ``port`` in the
+report. It splits the 2,459 buffers of the compact part as follows
+(run 31), against the limit of 2,500.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of ``make hold-buffers``
+     - Compact part (run 31)
+     - Grade (run 28)
+   * - Port paths
+     - 1,008
+     - 1,156
+   * - SRAM inputs
+     - 867
+     - 617
+   * - Other ``clk`` paths
+     - 525
+     - 611
+   * - Scan links
+     - 59
+     - 66
+   * - All
+     - 2,459, 205.0 um2, 836 uW
+     - 2,450, 204.4 um2, 935 uW
+
+The SRAM inputs take 250 buffers more than in the grade. At FF the
+register files' clocks now arrive 0.9 to 5.7 ps after the registers'
+mean, where in the grade they led it by 3.8 to 8.5 ps, and the staging
+banks lead by 14.7 and 9.6 ps, against 17.9 and 25.0 ps
+(``make compact-sram-timing``, run 31). The macros' hold time of 50 ps
+takes the difference in buffers.
+
+Area saved
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Compact part
+     - Saved
+   * - Die per instance
+     - 19,106 um2
+     - 16,124 um2
+     - 2,982 um2 (15.6%)
+   * - 32 instances
+     - 611,392 um2
+     - 515,968 um2
+     - 95,424 um2
+
 RTL freeze
 ----------
 

@@ -9,8 +9,9 @@ um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
 writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
 release 1.1 (``sme``) and of runs 23 and 24, whose figures are equal, for
-release 1.2 (``sme_eco``), and of run 28 for release 1.3, the 1.2 GHz
-grade (``sme_1200``), whose slack figures are at 833.3 ps.
+release 1.2 (``sme_eco``), of run 28 for release 1.3, the 1.2 GHz
+grade (``sme_1200``), whose slack figures are at 833.3 ps, and of run 31
+for release 1.4, the compact part (``sme_compact``).
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,25 @@ grade (``sme_1200``), whose slack figures are at 833.3 ps.
      - none: runs 27 and 23's layouts, rebuilt byte-equal
      - 0
      - 6,302 and 6,217
+   * - ``30_compact_first_layout``
+     - d107ffa's flow without the slew repair, not committed
+     - compact part, synthesis to the ECO stage at 937.5 ps in 103.68 x
+       155.52 um; sign-off FAIL on the slew of the ``scan_en`` tree alone
+       (finding F4)
+     - +15.9 (sign-off); flow +15.1; placed +45.7 with ideal clocks
+     - 0
+     - +11.6 (sign-off); 2,459 hold buffers
+     - 14 tracks on 14 edges, none short
+     - 0
+     - 6,251
+   * - ``31_compact_signoff``
+     - 57508c2, recorded in 3389633
+     - slew repair of the test controls, rebuilt from the floorplan;
+       sign-off of ``signoff/sme_compact.toml`` with ``--record``, PASS,
+       and the compact part's own checks
+     - +17.6 (sign-off); flow +15.0
+     - 0
+     - +11.7 (sign-off); 2,459 hold buffers
+     - 14 tracks on 14 edges, none short
+     - 0
+     - 6,251
