@@ -316,3 +316,13 @@ for release 1.4, the compact part (``sme_compact``).
      - 14 tracks on 14 edges, none short
      - 0
      - 6,251
+   * - ``32_release_1_4``
+     - 3389633
+     - ``make signoff`` on all four releases, then ``--release`` on
+       ``signoff/sme_compact.toml``, from a fresh clone; all PASS
+     - +17.6 (sign-off, compact part); +19.9 (grade); +64.7 (1.067 GHz)
+     - 0
+     - +11.7 (sign-off); 2,459, 2,450 and 1,972 hold buffers
+     - none: runs 31, 27 and 23's layouts, rebuilt byte-equal
+     - 0
+     - 6,251, 6,302 and 6,217

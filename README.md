@@ -24,6 +24,7 @@ block with release 1.2's function in a die of 103.68 x 155.52 um, 2,982 um2
 | 1.1 | e5bb857 | run 22, `runs/22_release_1_1.rst` | SIGNOFF PASS, and `--release` PASS, from a fresh clone |
 | 1.2 | 7a80c21; faults of 9a307cf | run 25, `runs/25_release_1_2.rst`; run 26 | SIGNOFF PASS on both configurations, and `--release` PASS on both, from a fresh clone (run 25); `--release` PASS on 9a307cf, which plants one more fault (run 26) |
 | 1.3 (1.2 GHz grade) | 31a389e | run 29, `runs/29_release_1_3.rst` | SIGNOFF PASS on all three configurations, and `--release` PASS on all three, from a fresh clone (run 29); the grade's `--record` run is run 28 |
+| 1.4 (compact part) | 3389633; documents in 4b372f6 and afc5f36 | run 32, `runs/32_release_1_4.rst` | SIGNOFF PASS on all four configurations, and `--release` PASS on `signoff/sme_compact.toml`, from a fresh clone (run 32); the compact part's `--record` run is run 31 |
 
 Release 1.2 is a metal-only ECO on release 1.1's routed database. The
 register handshake now closes across a fabric reset at any ratio of the core
@@ -91,9 +92,20 @@ repaired for slew with the case analysis lifted, and the next layout
 closed: `signoff run signoff/sme_compact.toml --record` gave SIGNOFF PASS,
 30 passed (run 31, flow of commit d107ffa, checks of 57508c2, figures
 recorded in 3389633), and every own check of `make signoff-1.4` passed on
-its database. The specification (Compact part) derives the outline, the
-rows, the macro and pin places, the spare grid, the supply mesh and the
-routing plan, and findings F1 to F4 give the test or run of each point.
+its database. Release 1.4 is commit 3389633, released in run 32 from a
+fresh clone: `make signoff` (10,261 s) gave SIGNOFF PASS on all four
+configurations, each `record` check 25 of 25, with every own check passing
+on all four databases, and `--release` then passed on
+`signoff/sme_compact.toml` (1,379 s, `runs/32_release_1_4.rst`). The final
+DEFs of releases 1.1, 1.2 and 1.3 rebuilt byte-equal to their release
+runs, and the compact part's to run 31's. The documents followed in
+4b372f6 and afc5f36, which change no build input. `.ci/run` with an empty
+HOME passed 16 of 16 steps from an empty `build/` on a fresh clone of
+afc5f36, in 655 s; the compact part's four steps took 87, 84, 31 and
+171 s beside the grade's. The specification (Compact part) derives the
+outline, the rows, the macro and pin places, the spare grid, the supply
+mesh and the routing plan, and findings F1 to F4 give the test or run of
+each point.
 
 Release 1.3 is the 1.2 GHz grade, for the SoC's LPDDR5X-9600 part. It is
 release 1.2's RTL synthesized and laid out at 833.3 ps in its own build
