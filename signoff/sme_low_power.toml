@@ -1,0 +1,250 @@
+include = "signoff/sme_low_power.limits.toml"
+design = "design_low_power.json"
+
+# The low-power part: the compact part with each SRAM clock pin behind a clock gate of its own, enabled by the
+# SRAM's own enable. Its RTL is release 1.2's patched copy with rtl/low_power.patch applied in a copy that make writes,
+# synthesized and laid out at 937.5 ps in the compact part's outline, in its own build folder (make low-power-eco).
+[files]
+synth = "build/low_power/synth/sme.v"
+def = "build/low_power/eco/sme.def"
+gds = "build/low_power/eco/sme.gds"
+
+# THE COMPACT PART'S SLOT
+# The low-power part replaces the compact part in its slot, so the chip's wiring and floorplan must not see a change.
+[frozen]
+start = "build/compact/eco/sme.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the low-power part is a drop-in replacement for the compact part: every port keeps its name, direction and width, its pin its layer, place and shape and its order along the edge, and the die its outline, as in the compact part's final layout, while the cells, the clock tree and the wires are laid out anew for the gated macro clocks"
+
+# MODES
+# The compact part's constraints: the ports, clocks and budgets are the same, and the macro gates' enables are timed
+# to the gates' clock pins by the gates' own checks.
+[[mode]]
+name = "func"
+sdc = ["constraints/sme_compact_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sme_compact_shift.sdc"]
+
+# SRAM MACROS
+# The kit's fakeregfile model has other ports than its LEF and Liberty, and 64x256 comes with an empty stub.
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into eight chains after global placement; the RTL ties scan_out low and reads no scan_in"
+
+# CROSSINGS: REGISTER HANDSHAKE
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.reg_req", "u_ahb.reg_tag"]
+reason = "request and its sequence tag from the AHB slave into clk, each through a two-flop sme_sync in sme_regs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.reg_ack", "u_regs.reg_ack_tag"]
+reason = "acknowledge and its echoed tag back into hclk, each through a two-flop sme_sync in sme_ahb, which the fabric reset no longer clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.reg_addr", "u_ahb.reg_write", "u_ahb.reg_wdata"]
+reason = "held without reset, loaded only while the request and the synchronised acknowledge are low, and held until the acknowledge; the core reads them only once the synchronised request is up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.reg_rdata"]
+reason = "held by the core before it raises the acknowledge; the slave takes it only on a synchronised acknowledge with its own tag"
+
+# CROSSINGS: RESET STATUS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_ready"]
+reason = "core reset status into hclk through sme_sync, so that the slave answers ERROR while the core is in reset"
+
+# CROSSINGS: CORE RESET
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan modes test_mode takes the reset synchroniser out of the path, so rst_n reaches the core flops directly and is held inactive while shifting"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["*.u_gate.u_icg", "*.u_read_gate.u_icg", "*.u_write_gate.u_icg", "*.u_chip_gate.u_icg"]
+modes = ["func"]
+reason = "the core reset holds every clock gate open so that gated flops and the SRAMs see it; it takes rst_n straight from the pin only when test_mode is high, and in this mode, with test_mode held at 0, it comes from the last flop of sme_reset_sync, asserts and releases on clk, and its path into the gate's enable is timed like any clk path"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+modes = ["func"]
+reason = "these flops read disp_ready or disp_idle, whose gate takes rst_n straight from the pin only when test_mode is high; in this mode test_mode is held at 0, the gate comes from the last flop of sme_reset_sync, and the path is an ordinary timed clk path"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "clears the first two flops of sme_reset_sync at once; three more clk flops resolve it, so the core reset and the gate of the handshake outputs assert and release on clk"
+
+# FAULTS
+# Each breaks a rule that a review finding rests on, and the bench run named must catch it. The patches apply to
+# the frozen RTL, from which make writes the patched copy and the low-power copy again; a patch of the patched copy
+# is followed by a new low-power copy. Each command runs on the low-power RTL.
+[[fault]]
+patch = "tests/cases/fault_idle_take.patch"
+build = "make low-power-sources"
+fails = "bench:run/test=chains"
+
+[[fault]]
+patch = "tests/cases/fault_reset_async_gate.patch"
+build = "make low-power-sources"
+fails = "bench:run/test=core_reset"
+
+[[fault]]
+patch = "tests/cases/fault_read_data_reset.patch"
+build = "make low-power-sources"
+fails = "bench:run/test=handshake"
+
+# HANDSHAKE ACROSS A FABRIC RESET
+# The fix held in part: the request survives the fabric reset, but the next access loads its fields at once. The
+# white-box monitor of the handshake cases must see a load under a live request.
+[[fault]]
+name = "hold_request_load_ungated"
+build = "make eco-sources && patch -d build/patched -p1 < tests/cases/fault_hold_req_ungated.patch && make low-power-sources"
+command = "make low-power-eco-case-fields"
+says = "held fields loaded"
+
+# The fix without its third part: the fabric reset still clears the acknowledge synchronizers, so a transfer taken
+# right after it loads under an acknowledge that is still up in the core.
+[[fault]]
+name = "acknowledge_synchronizers_reset"
+build = "make eco-sources && patch -d build/patched -p1 < tests/cases/fault_ack_sync_reset.patch && make low-power-sources"
+command = "make low-power-eco-case-fields"
+says = "held fields loaded"
+
+# Release 1.1's planted early request, on the fix: the slave raises the request without waiting for the
+# acknowledge of the last access to fall. A stale acknowledge reaches the slave in the request's wait only after a
+# core reset of a cycle or two has let the core perform an access that the slave ended with ERROR, so the fixed
+# bench cases never see it. The random probe reaches it at a 2.5 ns clk, and its four-phase rule must fail.
+[[fault]]
+name = "request_raised_under_acknowledge"
+build = "make eco-sources && patch -d build/patched -p1 < tests/cases/eco_mutant_reg_req_early.patch && make low-power-sources"
+command = "make low-power-eco-four-phase"
+says = "request raised under acknowledge"
+
+# Survivor 95 of the release draw of release 1.2: the request no longer holds itself, so a fabric reset drops it as
+# in release 1.1. The main bench runs at 0.9375 ns, where that does no harm; at 10 ns the next access loads under the
+# request that the core's synchronizer still holds, and the monitor must see it.
+[[fault]]
+name = "request_without_hold"
+build = "make eco-sources && patch -d build/patched -p1 < tests/cases/eco_mutant_reg_req_hold.patch && make low-power-sources"
+command = "make low-power-eco-case-fields"
+says = "held fields loaded"
+
+# MUTANT SURVIVORS
+# Mutants that the sign-off draws left standing in release 1.1. They cannot be seen at the ports, or only after
+# 65,536 events of one counter, so the white-box check of the clock gates, the macro layout and the counters must
+# fail on each.
+
+[[fault]]
+patch = "tests/cases/mutant_accum_gate_open.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "open while its unit is idle"
+
+[[fault]]
+patch = "tests/cases/mutant_row_gate_open.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "open while its unit is idle"
+
+[[fault]]
+patch = "tests/cases/mutant_tile_count_bit2.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "tile rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_tile_count_bit3.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "tile rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_staging_address_bit3.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "tile rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_accum_row_bit0.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "accumulator rows not at their stated place"
+
+[[fault]]
+patch = "tests/cases/mutant_word_gate_open.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "open while its unit is idle"
+
+[[fault]]
+patch = "tests/cases/mutant_credit_count_carry.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "counters off their event count"
+
+[[fault]]
+patch = "tests/cases/mutant_credit_count_bit8.patch"
+build = "make low-power-sources"
+command = "make low-power-whitebox"
+says = "counters off their event count"
+
+# GATED MACRO CLOCKS
+# Each breaks a rule of the macro gates in the low-power copy of the RTL, written again first. A staging gate left
+# open and a read gate on the write enable must fail the white-box rule of the macro gates, and gates that take
+# scan_en as their test enable must show macro clock edges in the shift.
+[[fault]]
+name = "staging_gate_open"
+build = "make low-power-sources && patch -d build/low_power_rtl -p1 < tests/cases/mutant_chip_gate_open.patch"
+command = "make low-power-whitebox"
+says = "macro gate off its rule"
+
+[[fault]]
+name = "read_gate_on_write_enable"
+build = "make low-power-sources && patch -d build/low_power_rtl -p1 < tests/cases/mutant_read_gate_write_enable.patch"
+command = "make low-power-whitebox"
+says = "macro gate off its rule"
+
+[[fault]]
+name = "macro_gates_open_in_shift"
+build = "make low-power-sources && patch -d build/low_power_rtl -p1 < tests/cases/macro_gate_test_enable.patch"
+command = "make low-power-macro-clocks-rtl"
+says = "macro clock edges in the"
+
+# POWER
+[power]
+workload = "test=workload"
+
+# PORTS THAT NO GATE READS
+[[allow]]
+what = "unread_input"
+names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hburst", "ahb_hprot"]
+reason = "AHB-Lite fields that the slave ignores: only word transfers are taken, BUSY is answered like IDLE, and each beat of a burst stands alone"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_instr[49]", "disp_instr[50]", "disp_instr[51]", "disp_instr[52]", "disp_instr[53]", "disp_instr[54]", "disp_instr[55]", "disp_instr[56]", "disp_instr[57]", "disp_instr[58]", "disp_instr[59]", "disp_instr[60]", "disp_instr[61]", "disp_instr[62]", "disp_instr[63]"]
+reason = "reserved instruction bits, which the dispatcher keeps at zero and the engine ignores"
