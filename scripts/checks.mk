@@ -172,6 +172,8 @@ leakage-tt: $(FINAL_NETLIST)
 # The shift takes its lengths and inversions from the handed-off plusargs. A shift cannot see the order inside a
 # chain, so the trace in front of it holds the netlist to the handed-off table.
 SCAN_SHIFT_OUT ?= $(CHECKS)/scan_shift
+# More sources and plusargs of the shift run, which a part may set (none by default)
+SCAN_SHIFT_EXTRA ?=
 
 scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
 	mkdir -p $(SCAN_SHIFT_OUT)
@@ -179,7 +181,7 @@ scan-shift: $(FINAL_NETLIST) $(SIM_CELL_MODELS)
 	python3 scripts/scan_chains.py $< --order $(SCAN_ORDER_DIR) --order-only --key scan_shift \
 	  --items $(SCAN_SHIFT_OUT)/order.items | tee $(SCAN_SHIFT_OUT)/chains.txt
 	status=0; \
-	$(call simulate_gates,scan_shift_tb,$< $(MACRO_MODELS) tests/scan_shift_tb.sv -f $(SCAN_ORDER_DIR)/scan_chains.f) \
+	$(call simulate_gates,scan_shift_tb,$< $(MACRO_MODELS) tests/scan_shift_tb.sv -f $(SCAN_ORDER_DIR)/scan_chains.f$(if $(SCAN_SHIFT_EXTRA), $(SCAN_SHIFT_EXTRA))) \
 	  > $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).log 2>&1 || status=$$?; \
 	grep -E '^(PASS|FAIL)'$$'\t' $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).log > $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).items || \
 	  printf 'FAIL\tscan_shift.run\t\tthe simulation printed no result\n' > $(SCAN_SHIFT_OUT)/$(FINAL_STAGE).items; \

@@ -105,13 +105,15 @@ hold-gap-ports:
 # data, and each macro clock pin's lead on the mean arrival at the clk registers, on the flow's extracted wires.
 SRAM_REPORT ?= $(CHECKS)/sram_timing
 SRAM_STAGE ?= $(FINAL_STAGE)
+# A stage before routing is read with estimated wires: set SRAM_SPEF empty.
+SRAM_SPEF ?= $(BUILD)/$(SRAM_STAGE)/sme.spef
 
 .PHONY: sram-timing
 sram-timing:
 	rm -rf $(SRAM_REPORT)
 	mkdir -p $(SRAM_REPORT)
 	for corner in SS FF; do \
-	  DESIGN=$(BUILD)/$(SRAM_STAGE)/sme.def SPEF=$(BUILD)/$(SRAM_STAGE)/sme.spef SDC=$(SDC_FUNC) CORNER=$$corner \
+	  DESIGN=$(BUILD)/$(SRAM_STAGE)/sme.def SPEF=$(SRAM_SPEF) SDC=$(SDC_FUNC) CORNER=$$corner \
 	    OUT=$(SRAM_REPORT) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/sram_timing.tcl > $(SRAM_REPORT)/$$corner.log 2>&1 \
 	    || { grep -h 'sram_timing:\|Error' $(SRAM_REPORT)/$$corner.log; exit 1; }; \
 	done

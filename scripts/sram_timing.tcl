@@ -2,7 +2,8 @@ set design $::env(DESIGN)
 set corner $::env(CORNER)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
-foreach file [list $design $::env(SDC) $::env(SPEF)] {
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : ""}]
+foreach file [concat [list $design $::env(SDC)] [expr {$spef eq "" ? {} : [list $spef]}]] {
   if {![file exists $file]} {
     puts stderr "sram_timing: no file $file"
     exit 1
@@ -36,7 +37,17 @@ if {[string match *.odb $design]} {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef $::env(SPEF)
+
+# WIRES
+# A stage before routing has no extracted wires, so they are estimated from the placement, with clock wires on M5
+# as the tree was built.
+if {$spef ne ""} {
+  read_spef $spef
+} else {
+  source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 
 # MACRO PINS BY GROUP
 set groups {

@@ -3,7 +3,8 @@
 
 package whitebox_pkg;
 
-  typedef enum int {QUEUE, GATHER, ISSUE, ARRAY, ACCUM, WRITEBACK, REGISTERS, COUNTERS, SLAVE, FOLLOW, UNITS} unit_t;
+  typedef enum int {QUEUE, GATHER, ISSUE, ARRAY, ACCUM, WRITEBACK, REGISTERS, COUNTERS, SLAVE, FOLLOW, STAGING, MACRO,
+                    UNITS} unit_t;
 
 endpackage
 
@@ -68,7 +69,7 @@ module whitebox_tb;
 
   // RESULTS
   string unit_names [UNITS] = '{"queue", "gather", "issue", "array", "accumulator", "writeback",
-                                "registers", "counters", "slave", "follow"};
+                                "registers", "counters", "slave", "follow", "staging", "macro"};
   int    gates [UNITS];
   int    faults [UNITS];
   string first_fault [UNITS];
@@ -92,9 +93,9 @@ module whitebox_tb;
 
   // A gate belongs to the unit whose instance holds it.
   function automatic unit_t unit_of(string path);
-    string prefixes [9] = '{"u_queue.", "u_gather.", "u_issue.", "u_array.", "u_accum.", "u_writeback.",
-                            "u_regs.counter[", "u_regs.", "u_ahb."};
-    unit_t units [9] = '{QUEUE, GATHER, ISSUE, ARRAY, ACCUM, WRITEBACK, COUNTERS, REGISTERS, SLAVE};
+    string prefixes [10] = '{"u_queue.", "u_gather.", "u_issue.", "u_array.", "u_accum.", "u_writeback.",
+                             "u_regs.counter[", "u_regs.", "u_ahb.", "u_staging."};
+    unit_t units [10] = '{QUEUE, GATHER, ISSUE, ARRAY, ACCUM, WRITEBACK, COUNTERS, REGISTERS, SLAVE, STAGING};
     foreach (prefixes[i])
       if (path.substr(0, prefixes[i].len() - 1) == prefixes[i])
         return units[i];
@@ -126,6 +127,9 @@ module whitebox_tb;
                       && writeback_rests && disp_idle === 1'b1;
   wire slave_rests = ahb_hresetn === 1'b1 && !scan_en && dut.u_ahb.state === 3'd0;
 
+  // The gather writes the staging banks and the feeder reads them.
+  wire staging_rests = gather_rests && issue_rests;
+
   // Counters count their events, and the count of bubbles with no work
   // goes on while the engine is idle, unless count_en is 0.
   function automatic bit unit_rests(unit_t unit, string path);
@@ -140,8 +144,44 @@ module whitebox_tb;
       COUNTERS:  return engine_rests && registers_rest
                         && (path.substr(0, 16) != "u_regs.counter[6]" || dut.u_regs.count_en === 1'b0);
       SLAVE:     return slave_rests;
+      STAGING:   return staging_rests;
       default:   return 0;
     endcase
+  endfunction
+
+  // MACRO CLOCK PINS
+  // A macro gate drives one clock pin of the macro beside it, and its rule
+  // reads the enable of that pin.
+  string macro_pins [$];
+  int    macro_rises [$];
+  logic  macro_enable [$];
+  int    macro_gates = 0;
+  int    macro_opened = 0;
+
+  function automatic int register_macro_pin(string name);
+    macro_pins.push_back(name);
+    macro_rises.push_back(0);
+    macro_enable.push_back(1'bx);
+    return macro_pins.size() - 1;
+  endfunction
+
+  // Pin of the macro that a gate drives, or "" for a gate of the logic.
+  function automatic string macro_pin_of(string path);
+    string gate_names [3] = '{"u_read_gate", "u_write_gate", "u_chip_gate"};
+    string pin_names [3] = '{"rclk", "wclk", "clk"};
+    foreach (gate_names[i]) begin
+      int start = path.len() - gate_names[i].len();
+      if (start > 0 && path.substr(start - 1, path.len() - 1) == {".", gate_names[i]})
+        return {path.substr(0, start - 1), "u_macro/", pin_names[i]};
+    end
+    return "";
+  endfunction
+
+  function automatic int macro_index(string pin);
+    foreach (macro_pins[i])
+      if (macro_pins[i] == pin)
+        return i;
+    return -1;
   endfunction
 
   // GRF MODEL
@@ -498,6 +538,29 @@ module whitebox_tb;
     else
       item(0, "gating.follow", faults[FOLLOW],
            $sformatf("%0d cycles with a gate not following its enable, first %s", faults[FOLLOW], first_fault[FOLLOW]));
+
+    // Parts with gated macro clocks only, which have a gate on every macro clock pin.
+    if (macro_gates > 0) begin
+      if (gates[STAGING] == 0)
+        item(0, "gating.staging", 0, "no gate found in the unit");
+      else if (faults[STAGING] == 0)
+        item(1, "gating.staging", gates[STAGING],
+             $sformatf("gates closed while the gather and the feeder rest, %0d of them seen enabled", opened[STAGING]));
+      else
+        item(0, "gating.staging", faults[STAGING],
+             $sformatf("%0d cycles with a gate open while its unit is idle, first %s", faults[STAGING], first_fault[STAGING]));
+      if (macro_gates != macro_pins.size())
+        item(0, "gating.macro", macro_gates, $sformatf("%0d macro gates for %0d macro clock pins", macro_gates, macro_pins.size()));
+      else if (faults[MACRO] > 0)
+        item(0, "gating.macro", faults[MACRO],
+             $sformatf("%0d cycles with a macro gate off its rule, first %s", faults[MACRO], first_fault[MACRO]));
+      else if (macro_opened < macro_gates)
+        item(0, "gating.macro", macro_gates - macro_opened,
+             $sformatf("%0d of %0d macro gates never seen open on their macro's enable", macro_gates - macro_opened, macro_gates));
+      else
+        item(1, "gating.macro", macro_gates,
+             "macro gates open in reset and exactly on their macro's enable otherwise, test enable low");
+    end
     if (write_errors == 0 && taken.size() == 56)
       item(1, "traffic", writes_taken, $sformatf("%0d instructions, every GRF write as the model gives", taken.size()));
     else
@@ -538,6 +601,12 @@ module gate_monitor (
   bit    was_open = 0;
   bit    seen_enabled = 0;
   int    rises = 0;
+  string macro_pin;
+  bit    resolved = 0;
+  int    macro = -1;
+  bit    macro_seen_open = 0;
+  bit    expected = 0;
+  int    passed = 0;
 
   // path below the design's top
   initial begin
@@ -546,10 +615,39 @@ module gate_monitor (
     path = full.substr(16, full.len() - 11);
     unit = whitebox_tb.unit_of(path);
     whitebox_tb.register_gate(unit, path);
+    macro_pin = whitebox_tb.macro_pin_of(path);
   end
 
-  always @(posedge gated_clk)
+  always @(posedge gated_clk) begin
     rises++;
+    passed++;
+  end
+
+  // A gate named for a clock pin of the macro beside it is that pin's gate.
+  // It has its test enable tied low, opens in reset, and otherwise opens
+  // exactly on its macro's enable with scan_en low.
+  always @(posedge clk) begin
+    if (!resolved) begin
+      resolved = 1;
+      macro = whitebox_tb.macro_index(macro_pin);
+      if (macro >= 0)
+        whitebox_tb.macro_gates++;
+    end
+    if (whitebox_tb.watching && macro >= 0) begin
+      expected = whitebox_tb.macro_enable[macro] === 1'b1 && whitebox_tb.scan_en === 1'b0;
+      if (test_enable !== 1'b0)
+        whitebox_tb.gate_fault(MACRO, path, $sformatf("test enable %b", test_enable));
+      if (rst_n === 1'b0 && open !== 1'b1)
+        whitebox_tb.gate_fault(MACRO, path, "closed in reset");
+      if (rst_n === 1'b1 && open !== expected)
+        whitebox_tb.gate_fault(MACRO, path, $sformatf("open %b with its macro's enable %b and scan_en %b",
+                                                        open, whitebox_tb.macro_enable[macro], whitebox_tb.scan_en));
+      if (rst_n === 1'b1 && expected && !macro_seen_open) begin
+        macro_seen_open = 1;
+        whitebox_tb.macro_opened++;
+      end
+    end
+  end
 
   always @(posedge clk) begin
     was_open = open === 1'b1 || test_enable === 1'b1;
@@ -570,9 +668,42 @@ module gate_monitor (
   always @(negedge clk) begin
     if (whitebox_tb.watching && rises != int'(was_open))
       whitebox_tb.gate_fault(FOLLOW, path, $sformatf("passed %0d edges while %s", rises, was_open ? "open" : "closed"));
+    if (whitebox_tb.watching && macro >= 0 && passed != whitebox_tb.macro_rises[macro])
+      whitebox_tb.gate_fault(MACRO, path, $sformatf("passed %0d edges, %s took %0d", passed, macro_pin,
+                                                      whitebox_tb.macro_rises[macro]));
     rises = 0;
   end
 
 endmodule
 
 bind sme_clock_gate gate_monitor u_monitor (.*);
+
+// Bound to each clock pin of a macro model. It keeps the pin's enable and
+// counts its rising edges for the rule of the gate that drives it.
+module macro_pin_watch #(
+  parameter string PIN = "clk"
+) (
+  input logic pin,
+  input logic enable
+);
+
+  int index;
+
+  // macro below the design's top, and the pin
+  initial begin
+    string full;
+    full = $sformatf("%m");
+    index = whitebox_tb.register_macro_pin({full.substr(16, full.len() - PIN.len() - 10), "/", PIN});
+  end
+
+  always @(posedge pin)
+    whitebox_tb.macro_rises[index]++;
+
+  always @(enable)
+    whitebox_tb.macro_enable[index] = enable;
+
+endmodule
+
+bind fakeregfile_128x64 macro_pin_watch #(.PIN("rclk")) u_rclk_watch (.pin(rclk), .enable(ren_in));
+bind fakeregfile_128x64 macro_pin_watch #(.PIN("wclk")) u_wclk_watch (.pin(wclk), .enable(wen_in));
+bind fakeram7_64x256 macro_pin_watch #(.PIN("clk")) u_clk_watch (.pin(clk), .enable(ce_in));
