@@ -37,3 +37,58 @@ equiv: $(EQUIV_NETLIST)
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 \
 	  || { tail -5 eqcheck.log; echo "equivalence: the $(EQUIV_STAGE) netlist is not proved equal to the RTL"; exit 1; }
 	grep -h "Verdict" $(EQUIV_DIR)/eqcheck.log
+
+# GATED MACRO CLOCKS AGAINST RELEASE 1.2
+# The low-power copy (with EQUIV_GATED_PATCH applied, if one is named) is synthesized in a folder of its own, and its
+# netlist is proved equal to its own RTL. The netlist is then proved equal to release 1.2's patched RTL, whose macros
+# take clk itself, once each macro clock gate has been folded into the enable pin that its macro pin answers to
+# (EQUIV_GATED_PINS). The fold assumes that a gate passes an edge exactly when its enable or test enable is high as
+# the clock rises, and that a macro does nothing on an edge of a clock pin whose enable pin is low. scan_en is held
+# low, because the gates stop the macros in shift on purpose. It runs in the top build folder only.
+EQUIV_GATED := $(BUILD)/equiv_gated
+EQUIV_GATED_NAME ?= low_power
+EQUIV_GATED_PATCH ?=
+EQUIV_GATED_SDC ?= constraints/sme_compact_func.sdc
+EQUIV_GATED_PINS := fakeram7_64x256:clk:ce_in fakeregfile_128x64:rclk:ren_in fakeregfile_128x64:wclk:wen_in
+EQUIV_GATED_FOLDS := 10
+EQUIV_GATED_RUN = $(EQUIV_GATED)/$(EQUIV_GATED_NAME)
+EQUIV_GATED_SOURCES = $(addprefix $(EQUIV_GATED_RUN)/src/,$(RTL_FILES))
+
+.PHONY: equiv-gated equiv-gated-bad
+equiv-gated: low-power-sources
+	$(if $(GRADE),$(error equiv-gated runs in the top build folder, not in a part's own))
+	rm -rf $(EQUIV_GATED_RUN)
+	mkdir -p $(EQUIV_GATED_RUN)/src $(EQUIV_GATED_RUN)/synth
+	cp -r $(LOW_POWER_RTL)/rtl $(EQUIV_GATED_RUN)/src/rtl
+	$(if $(EQUIV_GATED_PATCH),patch -d $(EQUIV_GATED_RUN)/src -p1 --no-backup-if-mismatch < $(EQUIV_GATED_PATCH))
+	printf '%s\n' $(EQUIV_GATED_SOURCES) > $(EQUIV_GATED_RUN)/synth/sources.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(EQUIV_THREADS) $(SYNTH) $(EQUIV_GATED_RUN)/synth/sources.txt \
+	  $(EQUIV_GATED_SDC) $(EQUIV_GATED_RUN)/synth > $(EQUIV_GATED_RUN)/synth/synth.log 2>&1
+
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(EQUIV_GATED_NAME) EQUIV_DIR=$(EQUIV_GATED_RUN)/own \
+	  EQUIV_NETLIST=$(EQUIV_GATED_RUN)/synth/sme.v EQUIV_RTL='$(EQUIV_GATED_SOURCES)' \
+	  EQUIV_SYNTH=$(EQUIV_GATED_RUN)/synth
+
+	python3 scripts/fold_macro_gates.py $(EQUIV_GATED_RUN)/synth/sme.v $(EQUIV_GATED_RUN)/folded.v \
+	  $(addprefix --pin ,$(EQUIV_GATED_PINS)) --expect $(EQUIV_GATED_FOLDS) > $(EQUIV_GATED_RUN)/fold.log
+	tail -1 $(EQUIV_GATED_RUN)/fold.log
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(EQUIV_GATED_NAME)_folded EQUIV_DIR=$(EQUIV_GATED_RUN)/released \
+	  EQUIV_NETLIST=$(EQUIV_GATED_RUN)/folded.v EQUIV_RTL='$(PATCHED_RTL_FILES)' EQUIV_SYNTH=$(EQUIV_GATED_RUN)/synth
+	echo "equiv-gated: the $(EQUIV_GATED_NAME) copy is proved equal to release 1.2's RTL, its macro gates taken as enables"
+
+# A copy whose write gates take the read enable must be refuted at a register file's write enable, while its own
+# netlist is still proved equal to its RTL.
+EQUIV_GATED_BAD_PATCH ?= tests/cases/low_power_write_gate_on_read.patch
+EQUIV_GATED_BAD_PIN ?= u_regfile.u_macro.wen_in
+
+equiv-gated-bad: low-power-sources
+	if $(MAKE) --no-print-directory equiv-gated EQUIV_GATED_NAME=bad EQUIV_GATED_PATCH=$(EQUIV_GATED_BAD_PATCH); then \
+	  echo "equiv-gated proved the copy with $(EQUIV_GATED_BAD_PATCH)"; exit 1; \
+	fi
+	grep -q 'Verdict: EQUIVALENT (exit 0)' $(EQUIV_GATED)/bad/own/eqcheck.log \
+	  || { echo "the bad copy's netlist was not proved equal to its own RTL"; exit 1; }
+	grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQUIV_GATED)/bad/released/eqcheck.log \
+	  || { echo "the bad copy was not refuted against release 1.2's RTL"; exit 1; }
+	grep -E 'Found difference for PO: \S*$(subst .,\.,$(EQUIV_GATED_BAD_PIN)) ' $(EQUIV_GATED)/bad/released/eqcheck.log \
+	  || { echo "the bad copy was refuted, but not at $(EQUIV_GATED_BAD_PIN)"; exit 1; }
+	echo "equiv-gated refuted the copy with $(EQUIV_GATED_BAD_PATCH), as it must"
