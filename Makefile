@@ -242,18 +242,19 @@ picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
 
 # SIGN-OFF
 # Each release is signed off on its own database with the project's own checks: release 1.1 with its configuration
-# as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, and release 1.4, the
-# compact part, each with its own in its own build folder. The written constraints and the hold-buffer report of
+# as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, release 1.4, the compact
+# part, and release 1.5, the low-power part, each with its own in its own build folder. The written constraints and the hold-buffer report of
 # each run all run, whatever the first finds. The hand-off views of releases 1.1 and 1.2 come from release 1.2's
 # database, so their constraints are held to that run's slack, and the views of the grade and of the compact part
 # to their own runs.
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.5 || status=1; \
 	exit $$status
 
 signoff-1.1: $(BUILD)/eco/sme.odb
@@ -304,11 +305,30 @@ signoff-1.4: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	$(COMPACT) eco-handshake || status=1; \
 	exit $$status
 
+# The low-power part's views and checks run in its build folder. Its abstract and final DEF must fit the compact
+# part's slot, so the compact part is built first.
+LOW_POWER_SIGNOFF = $(BUILD)/signoff-low-power
+LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing gated-clock-checks
+
+signoff-1.5: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+	status=0; \
+	$(COMPACT) views || status=1; \
+	$(MAKE) --no-print-directory low-power-views || status=1; \
+	signoff run signoff/sme_low_power.toml --out $(LOW_POWER_SIGNOFF) || status=1; \
+	for target in $(LOW_POWER_CHECKS); do $(MAKE) --no-print-directory low-power-$$target || status=1; done; \
+	$(MAKE) --no-print-directory low-power-check-views-sdc VIEWS_SIGNOFF=$(LOW_POWER_SIGNOFF)/report.json || status=1; \
+	$(MAKE) --no-print-directory low-power-hold-buffers HOLD_ACTIVITY=$(LOW_POWER_SIGNOFF)/activity/activity.tcl || status=1; \
+	$(MAKE) --no-print-directory low-power-hold-gap GAP_SIGNOFF=$(LOW_POWER_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory low-power-eco-handshake || status=1; \
+	exit $$status
+
 # CHECKS AND CI
 include scripts/ci.mk
 include scripts/whitebox.mk
 include scripts/views.mk
 include scripts/hold.mk
+include scripts/macro_clocks.mk
+include scripts/power.mk
 include eco/cases.mk
 
 # 1.2 GHZ GRADE
@@ -329,3 +349,29 @@ COMPACT = $(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) GRAD
 
 compact-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
 	$(COMPACT) $*
+
+# LOW-POWER PART
+# The low-power part's RTL is release 1.2's patched copy with rtl/low_power.patch applied, in a copy of its own that
+# make writes again only when the content of a source or the patch changes, so no input of releases 1.0 to 1.4
+# changes. make low-power-TARGET makes TARGET of the low-power part in its own build folder (flow/grade_low_power.mk).
+LOW_POWER_RTL := $(BUILD)/low_power_rtl
+LOW_POWER_PATCH := rtl/low_power.patch
+LOW_POWER_BUILD := $(BUILD)/low_power
+LOW_POWER = $(MAKE) --no-print-directory GRADE=low_power BUILD=$(LOW_POWER_BUILD) GRADE_REFERENCE=$(SPARE_ECO) \
+  LOW_POWER_REFERENCE=$(COMPACT_BUILD)
+
+.PHONY: low-power-sources
+low-power-sources: $(LOW_POWER_RTL)/sources.done
+
+$(BUILD)/stamps/low_power_rtl: FORCE $(PATCHED)/sources.done
+	$(call stamp,$(PATCHED_RTL_FILES) $(LOW_POWER_PATCH))
+
+$(LOW_POWER_RTL)/sources.done: $(BUILD)/stamps/low_power_rtl
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp -r $(PATCHED)/rtl $(@D)/rtl
+	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $(LOW_POWER_PATCH)
+	touch $@
+
+low-power-%: $(LOW_POWER_RTL)/sources.done $(SPARE_ECO)/sme.odb FORCE
+	$(LOW_POWER) $*

@@ -5,7 +5,8 @@ CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
 CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco ci-grade-place ci-grade-equiv \
-  ci-grade-early ci-grade-placed ci-compact-place ci-compact-equiv ci-compact-early ci-compact-placed
+  ci-grade-early ci-grade-placed ci-compact-place ci-compact-equiv ci-compact-early ci-compact-placed \
+  ci-low-power-place ci-low-power-equiv ci-low-power-early ci-low-power-placed
 
 .PHONY: ci $(CI_STEPS)
 
@@ -98,11 +99,33 @@ ci-compact-early:
 ci-compact-placed:
 	$(MAKE) --no-print-directory compact-check-placed PLACED_STAGE=place
 
+# LOW-POWER PART THROUGH GLOBAL PLACEMENT
+ci-low-power-place:
+	rm -f $(CI_OUT)/low_power_placed
+	$(MAKE) --no-print-directory low-power-place
+	touch $(CI_OUT)/low_power_placed
+
+# EQUIVALENCE OF THE LOW-POWER PART'S PLACED NETLIST
+ci-low-power-equiv:
+	$(MAKE) --no-print-directory low-power-equiv EQUIV_STAGE=place
+
+# EARLY SIGN-OFF ON THE LOW-POWER PART'S PLACED DEF
+CI_LOW_POWER_EARLY_OUT ?= $(LOW_POWER_BUILD)/signoff-ci-early
+
+ci-low-power-early:
+	signoff run signoff/sme_low_power.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --early $(LOW_POWER_BUILD)/place/sme.def --out $(CI_LOW_POWER_EARLY_OUT)
+
+# PLACED DESIGN OF THE LOW-POWER PART
+ci-low-power-placed:
+	$(MAKE) --no-print-directory low-power-check-placed PLACED_STAGE=place
+
 # The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
 # design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check
 # and the ECO run on the final database. The 1.2 GHz grade and the compact part are placed beside them and beside
-# each other as soon as the spare-cell ECO's DEF stands, and the three checks of each then run beside each other. A
-# step whose input was never made counts as failed.
+# each other as soon as the spare-cell ECO's DEF stands, and the three checks of each then run beside each other.
+# The low-power part is placed once the compact part is, beside the compact part's checks. A step whose input was
+# never made counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result $(CI_OUT)/*.log $(CI_OUT)/summary
@@ -125,7 +148,11 @@ ci:
 	        wait; \
 	      } & \
 	      step ci-compact-place; \
-	      if [ -f $(CI_OUT)/compact_placed ]; then step ci-compact-equiv & step ci-compact-early & step ci-compact-placed; fi; \
+	      if [ -f $(CI_OUT)/compact_placed ]; then step ci-compact-equiv & step ci-compact-early & step ci-compact-placed & fi; \
+	      step ci-low-power-place; \
+	      if [ -f $(CI_OUT)/low_power_placed ]; then \
+	        step ci-low-power-equiv & step ci-low-power-early & step ci-low-power-placed; \
+	      fi; \
 	    fi; \
 	  fi; \
 	fi; \

@@ -1,0 +1,45 @@
+# LOW-POWER PART
+# What differs from the compact part when this Makefile builds the low-power part (make low-power-TARGET, which sets
+# GRADE, its own BUILD folder, GRADE_REFERENCE and LOW_POWER_REFERENCE). The design description names the
+# low-power copy of release 1.2's RTL, the patched copy with rtl/low_power.patch applied in a copy that make writes.
+# Outline, macro places, pins, supply mesh and spare grid come about as in the compact part, from release 1.2's
+# final DEF in GRADE_REFERENCE; the compact part's build folder in LOW_POWER_REFERENCE holds the layout and views
+# that the low-power part must fit.
+
+# The low-power part's sign-off run lies in the top build folder, and its abstract is held to the compact part's.
+GRADE_SIGNOFF ?= $(GRADE_TOP)/signoff-low-power
+VIEWS_LEF_REFERENCE ?= $(LOW_POWER_REFERENCE)/views/sme.lef
+
+include flow/grade_compact.mk
+
+DESIGN_JSON := design_low_power.json
+FLOW_CONFIG := flow/config_low_power.mk
+GRADE_FLOORPLAN_INPUTS += flow/config_compact.mk
+GRADE_PLACE_INPUTS += flow/config_compact.mk
+GRADE_CTS_INPUTS += flow/config_compact.mk flow/clock_tree_low_power.tcl
+GRADE_ROUTE_INPUTS += flow/config_compact.mk flow/global_route_low_power.tcl
+GRADE_FINAL_INPUTS += flow/config_compact.mk
+GRADE_ECO_INPUTS += flow/config_compact.mk
+
+# HAND-OFF
+LAYOUT_PICTURE := doc/sme_low_power_layout.png
+CONGESTION_PICTURE := doc/sme_low_power_congestion.png
+
+# The abstract fills the compact part's slot: the same size, and every pin on the same layer and rectangle.
+VIEWS_CONFIG := signoff/sme_low_power.toml
+VIEWS_LEF_HOLD :=
+VIEWS_LEF_BAD_EDIT := tests/cases/views_lef_moved.sed
+VIEWS_LEF_BAD_KEYS := size pins shapes
+
+# GATED MACRO CLOCKS
+# The scan shift also counts the macro clock edges while scan_en is high, which must be none.
+SCAN_SHIFT_EXTRA = $(MACRO_CLOCK_SHIFT)
+
+# The low-power part's own checks beyond the compact part's: the macro clock edges on RTL and on the final netlist,
+# and the final netlist proved equal to its RTL.
+.PHONY: gated-clock-checks
+gated-clock-checks:
+	status=0; \
+	$(MAKE) --no-print-directory macro-clocks || status=1; \
+	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) || status=1; \
+	exit $$status
