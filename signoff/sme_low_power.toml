@@ -81,9 +81,9 @@ reason = "in scan modes test_mode takes the reset synchroniser out of the path, 
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["*.u_gate.u_icg", "*.u_read_gate.u_icg", "*.u_write_gate.u_icg", "*.u_chip_gate.u_icg"]
+to = ["*.u_gate.u_icg"]
 modes = ["func"]
-reason = "the core reset holds every clock gate open so that gated flops and the SRAMs see it; it takes rst_n straight from the pin only when test_mode is high, and in this mode, with test_mode held at 0, it comes from the last flop of sme_reset_sync, asserts and releases on clk, and its path into the gate's enable is timed like any clk path"
+reason = "the core reset holds every clock gate open so that gated flops see it; it takes rst_n straight from the pin only when test_mode is high, and in this mode, with test_mode held at 0, it comes from the last flop of sme_reset_sync, asserts and releases on clk, and its path into the gate's enable is timed like any clk path"
 
 [[crossing]]
 scheme = "other"
