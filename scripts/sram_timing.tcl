@@ -97,6 +97,47 @@ foreach {kind master} {accumulator fakeregfile_128x64 staging fakeram7_64x256} {
       [get_full_name [$end pin]] [get_full_name $start]]
   }
 }
+
+# MACRO CLOCK GATES
+# Where the macro clock pins have gates of their own, the worst path into the enables of each kind of gate.
+set gates [dict create]
+foreach cell [get_cells -filter "ref_name =~ ICG*"] {
+  foreach {kind pattern} {read *.u_regfile.u_read_gate.u_icg write *.u_regfile.u_write_gate.u_icg
+    chip *.u_sram.u_chip_gate.u_icg} {
+    if {[string match $pattern [get_full_name $cell]]} {
+      foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin lib_pin_name] eq "ENA"} {
+          dict lappend gates $kind $pin
+        }
+      }
+    }
+  }
+}
+set count 0
+dict for {kind pins} $gates {
+  incr count [llength $pins]
+}
+if {$count != 0 && $count != 10} {
+  puts stderr "sram_timing: $count macro clock gates, not 10"
+  exit 1
+}
+dict for {kind pins} $gates {
+  set ends [find_timing_paths -path_delay $side -to $pins -group_path_count 1 -sort_by_slack]
+  if {![llength $ends]} {
+    puts stderr "sram_timing: no $side path into the $kind gates' enables"
+    exit 1
+  }
+  set end [lindex $ends 0]
+  set start [lindex [lreverse [[$end path] pins]] 0]
+  foreach pin [lreverse [[$end path] pins]] {
+    if {![sta::is_clock $pin]} {
+      break
+    }
+    set start $pin
+  }
+  puts $table [format "%s_gates\tenable\t%s\t%.1f\t%s\t%s" $kind $side [sta::time_sta_ui [$end slack]] \
+    [get_full_name [$end pin]] [get_full_name $start]]
+}
 close $table
 
 # CLOCK LEAD
