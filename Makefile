@@ -375,3 +375,9 @@ $(LOW_POWER_RTL)/sources.done: $(BUILD)/stamps/low_power_rtl
 
 low-power-%: $(LOW_POWER_RTL)/sources.done $(SPARE_ECO)/sme.odb FORCE
 	$(LOW_POWER) $*
+
+# The part's checks on its RTL alone (make low-power-rtl-whitebox, low-power-rtl-macro-clocks-rtl) need its sources,
+# not the layouts that its flow starts from. A fault that patches rtl/ would otherwise lay out release 1.1 again from
+# the patched RTL before its check runs.
+low-power-rtl-%: $(LOW_POWER_RTL)/sources.done FORCE
+	$(LOW_POWER) $*

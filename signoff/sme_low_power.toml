@@ -161,55 +161,55 @@ says = "held fields loaded"
 [[fault]]
 patch = "tests/cases/mutant_accum_gate_open.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "open while its unit is idle"
 
 [[fault]]
 patch = "tests/cases/mutant_row_gate_open.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "open while its unit is idle"
 
 [[fault]]
 patch = "tests/cases/mutant_tile_count_bit2.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "tile rows not at their stated place"
 
 [[fault]]
 patch = "tests/cases/mutant_tile_count_bit3.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "tile rows not at their stated place"
 
 [[fault]]
 patch = "tests/cases/mutant_staging_address_bit3.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "tile rows not at their stated place"
 
 [[fault]]
 patch = "tests/cases/mutant_accum_row_bit0.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "accumulator rows not at their stated place"
 
 [[fault]]
 patch = "tests/cases/mutant_word_gate_open.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "open while its unit is idle"
 
 [[fault]]
 patch = "tests/cases/mutant_credit_count_carry.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "counters off their event count"
 
 [[fault]]
 patch = "tests/cases/mutant_credit_count_bit8.patch"
 build = "make low-power-sources"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "counters off their event count"
 
 # GATED MACRO CLOCKS
@@ -219,19 +219,19 @@ says = "counters off their event count"
 [[fault]]
 name = "staging_gate_open"
 build = "make low-power-sources && patch -d build/low_power_rtl -p1 < tests/cases/mutant_chip_gate_open.patch"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "macro gate off its rule"
 
 [[fault]]
 name = "read_gate_on_write_enable"
 build = "make low-power-sources && patch -d build/low_power_rtl -p1 < tests/cases/mutant_read_gate_write_enable.patch"
-command = "make low-power-whitebox"
+command = "make low-power-rtl-whitebox"
 says = "macro gate off its rule"
 
 [[fault]]
 name = "macro_gates_open_in_shift"
 build = "make low-power-sources && patch -d build/low_power_rtl -p1 < tests/cases/macro_gate_test_enable.patch"
-command = "make low-power-macro-clocks-rtl"
+command = "make low-power-rtl-macro-clocks-rtl"
 says = "macro clock edges in the"
 
 # POWER
