@@ -41,5 +41,6 @@ SCAN_SHIFT_EXTRA = $(MACRO_CLOCK_SHIFT)
 gated-clock-checks:
 	status=0; \
 	$(MAKE) --no-print-directory macro-clocks || status=1; \
+	$(MAKE) --no-print-directory same-row || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) || status=1; \
 	exit $$status

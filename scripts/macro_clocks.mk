@@ -118,3 +118,41 @@ scan-shift-macro-clocks-bad: $(SIM_CELL_MODELS)
 	grep -q '^PASS'$$'\t''scan_shift.macro_clocks.pins'$$'\t' $(MACRO_CLOCK_SHIFT_BAD)/$(FINAL_STAGE).items
 	grep 'scan_shift.macro_clocks' $(MACRO_CLOCK_SHIFT_BAD)/$(FINAL_STAGE).items
 	echo "scan-shift failed on the compact part's macro clock edges, as it must"
+
+# ONE ROW READ AND WRITTEN AT ONE EDGE
+# With the read and write clocks of a register file on two gates, the order of the two macro clock edges inside the
+# macro is free, and the accumulator must take the write data from its bypass then. The bench's random and chain runs
+# must contain such edges, so that their passes on the netlist with delays show it. The workload run reads no row
+# outside reset and must fail the count.
+SAME_ROW := $(CHECKS)/same_row
+SAME_ROW_TESTS := random chains
+SAME_ROW_SOURCES = $(MACRO_CLOCK_RTL_SOURCES) tests/same_row_monitor.sv
+
+# $(call same_row_run,TEST)
+define same_row_run
+	status=0; \
+	$(call simulate,sme_tb,$(SAME_ROW_SOURCES)) +test=$(1) > $(SAME_ROW)/$(1).log 2>&1 || status=$$?; \
+	grep -E '^(PASS|FAIL)'$$'\t''same_row' $(SAME_ROW)/$(1).log > $(SAME_ROW)/$(1).items || true; \
+	if grep -q '^BENCH PASS' $(SAME_ROW)/$(1).log && [ $$status -eq 0 ]; then \
+	  printf 'PASS\tsame_row.%s.bench\t\tbench PASS\n' $(1); \
+	else \
+	  printf 'FAIL\tsame_row.%s.bench\t\tno bench PASS, status %s\n' $(1) $$status; \
+	fi >> $(SAME_ROW)/$(1).items
+endef
+
+.PHONY: same-row same-row-bad
+same-row: $(SIM_CELLS)/asap7_R.v
+	rm -rf $(SAME_ROW)
+	mkdir -p $(SAME_ROW)
+	$(foreach test,$(SAME_ROW_TESTS),$(call same_row_run,$(test));)
+	$(VERDICT) same_row $(foreach test,$(SAME_ROW_TESTS),$(SAME_ROW)/$(test).items)
+
+same-row-bad: $(SIM_CELLS)/asap7_R.v
+	rm -rf $(SAME_ROW)_bad
+	mkdir -p $(SAME_ROW)_bad
+	$(MAKE) --no-print-directory same-row SAME_ROW=$(SAME_ROW)_bad SAME_ROW_TESTS=workload > $(SAME_ROW)_bad/run.txt 2>&1 \
+	  && { cat $(SAME_ROW)_bad/run.txt; echo "same-row passed the workload run"; exit 1; } || true
+	grep -q '^FAIL'$$'\t''same_row.workload'$$'\t' $(SAME_ROW)_bad/workload.items
+	grep -q '^PASS'$$'\t''same_row.workload.bench' $(SAME_ROW)_bad/workload.items
+	cat $(SAME_ROW)_bad/workload.items
+	echo "same-row failed on the workload run, which reads no row outside reset, as it must"
