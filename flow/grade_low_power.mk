@@ -36,7 +36,7 @@ VIEWS_LEF_BAD_KEYS := size pins shapes
 SCAN_SHIFT_EXTRA = $(MACRO_CLOCK_SHIFT)
 
 # The low-power part's own checks beyond the compact part's: the macro clock edges on RTL and on the final netlist,
-# and the final netlist proved equal to its RTL.
+# the rows read and written at one edge in the bench, and the final netlist proved equal to its RTL.
 .PHONY: gated-clock-checks
 gated-clock-checks:
 	status=0; \
