@@ -91,3 +91,26 @@ sme_eco,setup_slack_ns,0.064737
 sme_eco,synth_cells,28535
 sme_eco,timed_endpoints,43478
 sme_eco,wire_length_um,231026
+sme_low_power,bench_chain_interval_r4_aligned,4
+sme_low_power,bench_chain_interval_r4_unaligned,4
+sme_low_power,bench_chain_interval_r5_aligned,5
+sme_low_power,bench_chain_interval_r5_unaligned,5
+sme_low_power,bench_channels,4
+sme_low_power,bench_cycles,2514
+sme_low_power,bench_issue_interval_cycles,8
+sme_low_power,bench_macs_per_cycle,32
+sme_low_power,bench_stall_credit_cycles,0
+sme_low_power,bench_writeback_interval_cycles,8
+sme_low_power,cell_area_um2,6272.39
+sme_low_power,core_area_um2,15569.1
+sme_low_power,die_area_um2,16124.3
+sme_low_power,excepted_endpoints,1400
+sme_low_power,exceptions,13
+sme_low_power,hold_slack_ns,0.010775
+sme_low_power,max_delays_ns,3.4375
+sme_low_power,period_ns,0.9375
+sme_low_power,power_mw,41.6549
+sme_low_power,setup_slack_ns,0.011534
+sme_low_power,synth_cells,28523
+sme_low_power,timed_endpoints,43498
+sme_low_power,wire_length_um,228273
