@@ -32,8 +32,10 @@ VIEWS_LEF_BAD_EDIT := tests/cases/views_lef_moved.sed
 VIEWS_LEF_BAD_KEYS := size pins shapes
 
 # GATED MACRO CLOCKS
-# The scan shift also counts the macro clock edges while scan_en is high, which must be none.
+# The scan shift also counts the macro clock edges while scan_en is high, which must be none, and the power report
+# allows no macro clock edge in the idle window.
 SCAN_SHIFT_EXTRA = $(MACRO_CLOCK_SHIFT)
+POWER_IDLE_STOPPED := 1
 
 # The low-power part's own checks beyond the compact part's: the macro clock edges on RTL and on the final netlist,
 # and the final netlist proved equal to its RTL.
