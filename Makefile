@@ -310,6 +310,10 @@ signoff-1.4: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 LOW_POWER_SIGNOFF = $(BUILD)/signoff-low-power
 LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing gated-clock-checks
 
+# The power by group of both parts, on the routed and on the placed databases. The compact part's report of a stage
+# comes first, since the low-power part's sets it beside its own.
+LOW_POWER_POWER_STAGES := eco place
+
 signoff-1.5: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	status=0; \
 	$(COMPACT) views || status=1; \
@@ -320,6 +324,10 @@ signoff-1.5: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	$(MAKE) --no-print-directory low-power-hold-buffers HOLD_ACTIVITY=$(LOW_POWER_SIGNOFF)/activity/activity.tcl || status=1; \
 	$(MAKE) --no-print-directory low-power-hold-gap GAP_SIGNOFF=$(LOW_POWER_SIGNOFF) || status=1; \
 	$(MAKE) --no-print-directory low-power-eco-handshake || status=1; \
+	for stage in $(LOW_POWER_POWER_STAGES); do \
+	  $(COMPACT) power-groups POWER_STAGE=$$stage || status=1; \
+	  $(MAKE) --no-print-directory low-power-power-groups POWER_STAGE=$$stage || status=1; \
+	done; \
 	exit $$status
 
 # CHECKS AND CI
