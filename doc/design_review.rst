@@ -16,7 +16,9 @@ the plan of release 1.3, the 1.2 GHz grade, against release 1.2's scripts,
 constraints and records gave E1 to E5, and the grade's first sign-off gave
 E6 (run 27). A reading of the plan of release 1.4, the compact part,
 against release 1.2's floorplan, pin, supply and spare-cell scripts gave F1
-to F3, and the compact part's first sign-off gave F4 (run 30). The table keeps
+to F3, and the compact part's first sign-off gave F4 (run 30). A reading of
+the plan of release 1.5, the low-power part, against the compact part's
+clock-tree script, records and scan rules gave G1 to G3. The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -613,6 +615,62 @@ that part of the fix is still without a test.
        controls free, 13 before the repair on the global routes and 0
        after.
      - Passes (run 31): worst slew 253.3 ps at SS
+   * - G1
+     - Each SRAM is clocked by a ``BUFx12f`` two levels above the nearest
+       leaf, 24.5 ps into a register file's two pins and 18.9 ps into a
+       staging pin at FF. The tree script sizes a gate by its sinks, so a
+       one-pin gate becomes ``ICGx2``, about 40 ps into 25 fF, and the
+       macro clocks arrive 5 to 21 ps later. Each ps later has cost 25 to
+       32 SRAM-input hold buffers, and 41 remain under the cap of 2,500.
+     - High
+     - Every macro clock pin arrives at FF no later than in the compact
+       part. The macro gates are ``ICGx8DC`` (LVT, DC class), kept out of
+       the sizing by sinks, and no weak gate is fed a level higher. The
+       gate alone at the old feed point was still 10 to 20 ps late (run
+       33), so each SRAM keeps its ``BUFx12f`` beside its pins, driving
+       its gates, fed three buffers above the leaf.
+     - ``make low-power-sram-timing`` on the tree stage and on the
+       signed-off database against the compact part's; the flow's hold
+       buffers after the tree and ``make low-power-hold-buffers`` at
+       sign-off.
+     - Passes (run 35): register files 109.5 to 115.1 ps at FF against
+       118.8 to 123.6 ps, staging banks 102.7 and 104.2 against 103.3 and
+       108.3; 1,696 hold buffers after the tree and
+       2,499 at sign-off, 192 of them on SRAM inputs against 867
+   * - G2
+     - Every workload instruction clears its rows, and a cleared row is
+       never read, so the four read gates open only in reset. The plan
+       credited the register files' half duty. By pin the saving is
+       11.4 mW (read), 6.4 mW (write, 44%) and 4.4 mW (staging, 23%),
+       22.2 mW in all, so about 41.5 mW and not 48 mW.
+     - Low
+     - The saving restated by pin with the workload's enabled cycles, and
+       the goal of at most 46.0 mW, which needs every kind of gate to
+       work.
+     - ``make low-power-macro-clocks`` (edges per pin per cycle on RTL and
+       on the routed netlist); the power record by group of both parts
+       (``make compact-power-groups``, ``make low-power-power-groups``);
+       sign-off goal ``power_mw``.
+     - Passes (run 35): read pins 25 edges in 2,515 cycles, all in
+       reset; write pins 1,113; staging pins 569; 41.65 mW against at most
+       46.0 mW
+   * - G3
+     - The gate wrapper's test enable is ``scan_en``, and a high test
+       enable opens the ICG, so every macro clock would follow ``clk``
+       through the shift. With the test enable tied low the enables still
+       come from shifting scan flops and are high about half the time.
+     - Low
+     - The macro gates are the one exception to the test-enable rule:
+       test enable tied low, and the enable is the macro's enable with
+       ``scan_en`` low.
+     - The scan shift simulation on the routed netlist counts macro clock
+       edges while ``scan_en`` is high (``make low-power-scan-shift``);
+       the white-box rule of the macro gates; the fault
+       ``macro_gates_open_in_shift``; ``make
+       low-power-scan-shift-macro-clocks-bad`` on the compact part's
+       netlist.
+     - Passes (run 35): no macro clock edge in 1,527 shift cycles with
+       1,306 enables high
 
 Release 1.3's records give the flow's hold-buffer counts by class (run 27)
 beside those of ``make hold-buffers`` without saying that the two classify

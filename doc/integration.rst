@@ -592,3 +592,113 @@ difference is -12.8 ps, on shift setup at SS, and in ``func`` it is
 -11.9 ps on output setup at SS, against a limit of 18.75 ps. The compact
 part's 2,459 hold buffers take 205.0 um2 and 836 uW per instance, 26.8 mW
 over 32 instances.
+
+Low-power part
+--------------
+
+Release 1.5 adds a low-power part of the compact part. It drops into the
+compact part's slot unchanged: the same die of 103.68 x 155.52 um, the
+same 587 pins in their edges, layers, shapes and order, the same macro
+places and the same supply pins on M9. Its function, ports, clocks, port
+budgets, modes and scan ports are release 1.2's, and software sees ``ID``
+version 1. Each of the six SRAM macros is clocked only in the cycles that
+read or write it, so the block draws far less power in the workload and
+when it idles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at TT
+     - Compact part
+     - Low-power part
+   * - Block power in the workload, sign-off ``power``
+     - 63.67 mW (run 31)
+     - 41.65 mW (run 35)
+   * - Block power in the workload, ``make power-groups``
+     - 63.77 mW
+     - 41.75 mW
+   * - The same without the stated SRAM power
+     - 45.77 mW
+     - 23.75 mW
+   * - Block power in the bench's idle window, ``make power-groups``
+     - 49.89 mW
+     - 21.42 mW
+   * - The same without the stated SRAM power
+     - 31.89 mW
+     - 3.42 mW
+   * - Idle power over 32 instances, without the stated SRAM power
+     - 1,020 mW
+     - 109 mW
+
+The first four power figures include the 2.5 mW per register file and
+4 mW per staging SRAM that the specification sets for IR analysis at full
+rate, which the power reports add whatever the macros do. The SRAM
+figures are estimates from the macros' only view. ``make power-groups``
+runs on the routed netlist with extracted wires and the activity of the
+bench on that netlist (run 35's layouts of both parts). The idle window
+is the last 195 cycles of the bench's workload run (2,176 to 2,359 ns),
+with both clocks running, no instruction in flight and no GRF write, and
+no macro clock edge of the low-power part falls in it. The static drop
+inside the block is 0.59% on VDD and 0.57% on VSS (run 35).
+
+Clock and timing views
+~~~~~~~~~~~~~~~~~~~~~~
+
+The low-power part has a clock tree of its own, so the top must read its
+own views. Its ``clk`` insertion at the reference register is longer than
+the compact part's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the reference register, late
+     - Compact part
+     - Low-power part
+   * - SS
+     - 191.0 ps
+     - 227.5 ps
+   * - FF
+     - 116.0 ps
+     - 135.2 ps
+
+The port budgets are those of the 1.067 GHz part and hold against the
+views (``make low-power-check-views``, 55 of 55, run 35), so a top built
+to those budgets needs no change. A top that balanced its own tree to the
+compact part's insertion must balance it again to these figures.
+
+Views
+~~~~~
+
+``make low-power-views`` writes the low-power part's views into
+``build/low_power/views`` from its ECO database, with the same files as
+the compact part's. The scan chains are stitched on the low-power part's
+own placement, so only its own ``scan_chains.tsv`` and
+``scan_chains.f`` are valid for it. The constraints are the compact
+part's, ``constraints/sme_compact_func.sdc`` and
+``constraints/sme_compact_shift.sdc``.
+``make low-power-check-views-lef`` holds its abstract to the compact
+part's outline and 587 pins, and passed (run 35). ``make low-power-check-views-sdc`` holds the written constraints to the
+part's own sign-off (``build/signoff-low-power``), and passed 35 of 35
+(run 35). The largest difference is -14.0 ps, on shift setup at SS, and
+in ``func`` it is -5.8 ps on output setup at SS, against a limit of
+18.75 ps.
+
+Test
+~~~~
+
+The macro gates are the block's one exception to the test-enable rule.
+Their test enable is tied low and their enable is the macro's enable with
+``scan_en`` low, so a shift never clocks an SRAM and never writes it. In
+capture the gates follow the macros' enables as in functional mode. The
+part has 8 scan chains of 85 to 1,463 flops, shifted at 100 MHz, in the
+order of its own ``scan_chains.tsv``.
+
+Hold buffers
+~~~~~~~~~~~~
+
+The low-power part's 2,499 hold buffers take 211.3 um2 and 900 uW per
+instance in the workload, 28.8 mW over 32 instances (``make
+low-power-hold-buffers``, run 35). Of them 1,615 serve port paths, 192
+SRAM inputs, 661 other ``clk`` paths and 31 scan links. The port paths
+take 607 more than in the compact part. The minimum input delay that
+Hold buffers above discusses applies to them as well.

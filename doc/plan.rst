@@ -1396,6 +1396,300 @@ Area saved
      - 515,968 um2
      - 95,424 um2
 
+Low-power part
+--------------
+
+Release 1.5 is power recovery for the compact part. It is the same engine
+in the same slot, with the six SRAM macros clocked only in the cycles that
+use them. The kit's SRAM views charge 1.345 pJ on each edge of each macro
+clock pin, whatever the enables do, so in the compact part the ten macro
+clock pins draw about 28.7 mW at TT, in the workload and in an idle block
+alike. The low-power part keeps the compact part's outline, pins, macro
+places, supply mesh and spare grid, its function (``ID`` version 1) and
+every limit of the compact part, and adds a goal of at most 46.0 mW of
+block power at TT in the workload. It is built in its own build folder
+(``make low-power-TARGET``) from release 1.2's patched RTL with one more
+patch, ``rtl/low_power.patch``, applied to its own copy.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro clock pin has its own gate inside the macro wrapper, on the
+block's clock-gate wrapper ``sme_clock_gate``. The enable pins of the
+macros stay connected as they were. On every edge that a gate passes, the
+macro sees what it saw before, and on every edge that it stops, the macro
+would have done nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pin
+     - Gate
+     - Enable
+     - Enabled cycles in the workload (2,515 edges)
+   * - register file ``rclk`` (4)
+     - ``u_regfile.u_read_gate``
+     - the read enable of that half
+     - 25, in reset only
+   * - register file ``wclk`` (4)
+     - ``u_regfile.u_write_gate``
+     - the write enable of that half
+     - 1,113 (1,088 writes and 25 in reset), 44.3%
+   * - staging bank ``clk`` (2)
+     - ``u_sram.u_chip_gate``
+     - the chip enable of that bank
+     - 569 (544 accesses and 25 in reset), 22.6%
+
+Every workload instruction clears its rows, and a cleared row is never
+read, so the read gates open only in reset. Rows that accumulate onto an
+earlier value, as in the bench's random and chain runs, open them too.
+
+Read data holds its last value while ``rclk`` is stopped, as it did while
+the read enable was low. The read and write clocks of one register file
+now come from two gates, so a read and a write of one row at one edge no
+longer share a clock net. The accumulator takes the write data from its
+bypass when the row read is the row written at that edge, so the order of
+the two macro clock edges does not reach the result.
+
+The gates open in reset like every other gate. They are the one exception
+to the rule that a gate's test enable is ``scan_en``: the test enable is
+tied low and the enable is the macro's enable with ``scan_en`` low, so
+shifting never clocks a macro with enables and addresses taken from the
+shifted data (review finding G3). In capture and in functional mode they
+follow their enables.
+
+Clock feed of the macros
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder never sees the macros or their gates, as in the compact
+part. The gates are ``ICGx8DC_ASAP7_75t_L``, a strong LVT gate of the DC
+class, and they are kept out of the sizing by sinks. An ICG sized by its
+single sink would be an ``ICGx2``, about 40 ps into one 25 fF pin at FF,
+against 19 to 25 ps for the compact part's ``BUFx12f``, and each ps of
+later macro clock has cost 25 to 32 SRAM-input hold buffers (review
+finding G1).
+
+The gate alone at the compact part's feed point still clocked the register
+files 10 to 20 ps later than in the compact part, and the hold buffers
+rose to 2,597 (run 33). Each SRAM therefore keeps an LVT ``BUFx12f`` of
+its own, 3 um beside its clock pins, and that buffer drives the macro's
+gate or gates, which stand beside the pins they clock. The buffer is fed
+three buffers above the nearest leaf of ungated ``clk`` registers, one
+level higher than in the compact part, to make up for the gate's delay.
+The buffers and gates are placed after the tree and kept from later
+sizing and moves.
+
+Every macro clock pin must arrive at FF no later than in the compact part.
+``make low-power-sram-timing`` gives the arrivals at FF on extracted wires
+(run 35), and the same script on the tree stage with estimated wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pins, arrival at FF (ps)
+     - Compact part, after the tree
+     - Low-power part, after the tree
+     - Compact part, sign-off database
+     - Low-power part, sign-off database
+   * - register files, 8 pins
+     - 134.8 to 142.2
+     - 124.4 to 132.5
+     - 118.8 to 123.6
+     - 109.5 to 115.1
+   * - staging bank 0, bank 1
+     - 116.7, 118.1
+     - 115.6, 117.1
+     - 103.3, 108.3
+     - 102.7, 104.2
+
+On the signed-off database the register files lead the mean register
+arrival at FF by 16.1 to 21.7 ps and the staging banks by 28.5 and
+27.0 ps. The earlier clock is harmless to setup, since the macro inputs
+keep more than 240 ps of setup slack at SS.
+
+The gates' enables are timed to the gates' clock pins. The worst enable
+path of each kind of gate on the signed-off database (run 35) is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gates
+     - Setup at SS, ps
+     - Start of the worst setup path
+     - Hold at FF, ps
+     - Start of the worst hold path
+   * - read gates
+     - 212.6
+     - ``u_reset_sync.core_q``
+     - 113.9
+     - ``u_accum.a0_read[0]``
+   * - write gates
+     - 207.7
+     - ``u_reset_sync.core_q``
+     - 143.5
+     - ``u_accum.a3_write[1]``
+   * - chip gates
+     - 246.0
+     - ``u_issue.stage_rd_valid``
+     - 151.3
+     - ``u_reset_sync.core_q``
+
+The core reset, which holds every gate open, is the worst setup path into
+the register files' gates.
+
+Hold repair of the low-power part
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hold repair keeps 13 ps after the tree and 8 ps in the ECO stage, and
+takes 8 ps on the global routes, where the compact part takes 13 ps.
+``make low-power-hold-gap`` gives worst gaps, among the ends within 40 ps of
+the margin, of -14.8 ps on the placement estimate, -9.0 ps on the global
+routes and -4.8 ps on the extracted wires (run 35). The rule of the worst
+gap plus 2 ps asks for 11 ps on the global routes, so 8 ps is a departure
+from the rule. The ECO stage's 8 ps still covers the extracted wires. Margins of 11 ps and more there padded ends that the extracted wires
+do not need and took the block over its 2,500 hold buffers (run 33). Any
+end that the global routes leave short is timed again on the extracted
+wires and repaired to 8 ps in the ECO stage. In run 35 none was, and
+sign-off found +10.8 ps of hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers (flow classes)
+     - Compact part (run 31)
+     - Low-power part (run 35)
+   * - After the tree
+     - 1,743
+     - 1,696
+   * - After global routing
+     - 2,459
+     - 2,499
+   * - After the ECO
+     - 2,459
+     - 2,499
+   * - of which on SRAM inputs, after the ECO
+     - 703
+     - 162
+
+``make low-power-hold-buffers`` classes the same 2,499 buffers by the
+start and end of the hold path that each one serves (Compact part, Vt and
+hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of ``make hold-buffers``
+     - Compact part (run 31)
+     - Low-power part (run 35)
+   * - Port paths
+     - 1,008
+     - 1,615
+   * - SRAM inputs
+     - 867
+     - 192
+   * - Other ``clk`` paths
+     - 525
+     - 661
+   * - Scan links
+     - 59
+     - 31
+   * - All
+     - 2,459, 205.0 um2, 836 uW
+     - 2,499, 211.3 um2, 900 uW
+
+The earlier macro clocks took the SRAM inputs from 867 buffers to 192, as
+G1 asks. The port paths took 607 more. The tree has eight levels where the
+compact part's has seven, and its insertion at SS is about 20 ps longer
+(220.8 against 200.5 ps at sign-off). The total stays one buffer under
+the limit of 2,500, which leaves no room for a later change to this
+layout.
+
+Power
+~~~~~
+
+The saving comes from the macro clock edges alone. ``make power-groups``
+splits the power of the routed netlist at TT by group, on the bench's
+activity on that netlist, for both parts (run 35's layouts). The stated
+macro power is the 2.5 and 4 mW per macro that IR analysis assumes at
+full rate, added whatever the macros do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group, mW at TT
+     - Workload, compact part
+     - Workload, low-power part
+     - Idle, compact part
+     - Idle, low-power part
+   * - Macro clock edges
+     - 28.68
+     - 6.47
+     - 28.68
+     - 0.00
+   * - Macro leakage
+     - 0.77
+     - 0.77
+     - 0.77
+     - 0.77
+   * - Macro data pins
+     - 0.12
+     - 0.12
+     - 0.00
+     - 0.00
+   * - Clock network
+     - 3.02
+     - 3.01
+     - 0.84
+     - 0.78
+   * - Registers
+     - 7.68
+     - 7.73
+     - 0.77
+     - 0.77
+   * - Logic
+     - 4.68
+     - 4.76
+     - 0.34
+     - 0.34
+   * - Hold buffers
+     - 0.83
+     - 0.89
+     - 0.48
+     - 0.75
+   * - All but the stated macro power
+     - 45.77
+     - 23.75
+     - 31.89
+     - 3.42
+   * - Stated macro power
+     - 18.00
+     - 18.00
+     - 18.00
+     - 18.00
+   * - Block
+     - 63.77
+     - 41.75
+     - 49.89
+     - 21.42
+
+Sign-off's ``power`` gives 41.65 mW for the low-power part (run 35) and
+63.67 mW for the compact part (run 31), within 0.3% of these totals. The
+groups add up to the timer's total within 0.001%. The workload saves
+22.0 mW of the 22.2 mW planned, and an idle block 28.5 mW, about 0.91 W
+over 32 instances. By pin in the workload, each register file's ``wclk``
+draws 1.27 mW and its ``rclk`` 0.03 mW, and each staging bank's clock
+0.65 mW, against 2.87 mW each in the compact part. The ten gates draw
+about 0.05 mW. The hold buffers draw 0.07 mW more in the workload and
+0.28 mW more in the idle window. That rise was not traced to its nets.
+
+The saving was checked at placement, before the tree and routing, with the
+same report on each part's placed database and placement parasitics
+(``make low-power-power-groups POWER_STAGE=place``): 61.14 mW for the
+compact part and 38.90 mW for the low-power part in the workload, a saving
+of 22.25 mW, and 22.21 mW of it in the macro clock edges. The placed
+design has no clock tree and no hold buffers yet, so its totals lie about
+2.8 mW under the routed ones.
+
 RTL freeze
 ----------
 

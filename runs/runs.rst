@@ -10,8 +10,9 @@ each run is in the file named in the first column. The sign-off command
 writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
 release 1.1 (``sme``) and of runs 23 and 24, whose figures are equal, for
 release 1.2 (``sme_eco``), of run 28 for release 1.3, the 1.2 GHz
-grade (``sme_1200``), whose slack figures are at 833.3 ps, and of run 31
-for release 1.4, the compact part (``sme_compact``).
+grade (``sme_1200``), whose slack figures are at 833.3 ps, of run 31
+for release 1.4, the compact part (``sme_compact``), and of run 35 for
+release 1.5, the low-power part (``sme_low_power``).
 
 .. list-table::
    :header-rows: 1
@@ -326,3 +327,47 @@ for release 1.4, the compact part (``sme_compact``).
      - none: runs 31, 27 and 23's layouts, rebuilt byte-equal
      - 0
      - 6,251, 6,302 and 6,217
+   * - ``33_low_power_first_layouts``
+     - flows of ba5137b and its trials, not all committed
+     - low-power part, synthesis to the ECO stage, trials of the macro
+       clock feed and of the hold margins; no sign-off
+     - not recorded per trial
+     - 0
+     - 2,597 to 2,858 hold buffers in the trials; 2,499 in the chosen flow
+     - not recorded
+     - not recorded
+     - not recorded
+   * - ``34_low_power_first_signoff``
+     - ba5137b
+     - first sign-off of ``signoff/sme_low_power.toml``, FAIL on
+       ``crossings`` (a reset entry that named the macro gates); the
+       machine was replaced while ``faults`` ran
+     - slack 45 of 45 items passed (sign-off)
+     - 0
+     - 2,499 hold buffers
+     - not recorded
+     - 0
+     - not recorded
+   * - ``35_low_power_signoff``
+     - e30407a and b6dddba, recorded in 19cb49e
+     - compact and low-power parts rebuilt from synthesis on a new
+       machine; sign-off FAIL on ``faults`` (harness), then
+       ``--record`` PASS, and the own checks
+     - +11.5 (sign-off); 41.65 mW at TT
+     - 0
+     - +10.8 (sign-off); 2,499 hold buffers
+     - 4 tracks on 4 edges, none short
+     - 0
+     - 6,272
+   * - ``36_release_1_5``
+     - 19cb49e and 98ddcdb
+     - ``--release`` on ``signoff/sme_low_power.toml``, then
+       ``make signoff-1.1`` to ``signoff-1.3``, all PASS, with the
+       low-power part's power report and CI from a fresh clone;
+       ``make signoff-1.4`` stopped when the machine was shut down
+     - +11.5 (sign-off, low-power part); +19.9 (grade); +64.7 (1.067 GHz)
+     - 0
+     - +10.8 (sign-off); 2,499, 2,450 and 1,972 hold buffers
+     - none: runs 35, 27 and 23's layouts rebuilt on the new machine
+     - 0
+     - 6,272, 6,302 and 6,217
