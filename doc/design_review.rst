@@ -633,7 +633,8 @@ that part of the fix is still without a test.
        signed-off database against the compact part's; the flow's hold
        buffers after the tree and ``make low-power-hold-buffers`` at
        sign-off.
-     - Passes (run 35): register files 109.5 to 115.1 ps at FF against
+     - Passes (run 35; the compact part's arrivals read in run 37 on a
+       byte-equal rebuild): register files 109.5 to 115.1 ps at FF against
        118.8 to 123.6 ps, staging banks 102.7 and 104.2 against 103.3 and
        108.3; 1,696 hold buffers after the tree and
        2,499 at sign-off, 192 of them on SRAM inputs against 867
@@ -670,7 +671,8 @@ that part of the fix is still without a test.
        low-power-scan-shift-macro-clocks-bad`` on the compact part's
        netlist.
      - Passes (run 35): no macro clock edge in 1,527 shift cycles with
-       1,306 enables high
+       1,306 enables high; the compact part's netlist fails the same count
+       with 15,270 edges (run 37)
 
 Release 1.3's records give the flow's hold-buffer counts by class (run 27)
 beside those of ``make hold-buffers`` without saying that the two classify

@@ -1680,7 +1680,11 @@ over 32 instances. By pin in the workload, each register file's ``wclk``
 draws 1.27 mW and its ``rclk`` 0.03 mW, and each staging bank's clock
 0.65 mW, against 2.87 mW each in the compact part. The ten gates draw
 about 0.05 mW. The hold buffers draw 0.07 mW more in the workload and
-0.28 mW more in the idle window. That rise was not traced to its nets.
+0.28 mW more in the idle window. The rise lies in the port class: the
+hold buffers on ``rf_rd_data``, whose inputs the bench keeps toggling in
+the idle window, grow from 769 to 1,380 and their idle power from 0.38
+to 0.66 mW, while the SRAM-input buffers, which fall from 867 to 192, are
+quiet in that window (run 37).
 
 The saving was checked at placement, before the tree and routing, with the
 same report on each part's placed database and placement parasitics

@@ -264,13 +264,16 @@ part's databases, both rebuilt in this run:
 
    arrival at FF, ps          after the tree             signed-off database
                               compact      low-power     compact      low-power
-   register files (8 pins)    134.8-142.2  124.4-132.5   (run 37)     109.5-115.1
-   staging bank 0, bank 1     116.7, 118.1 115.6, 117.1  (run 37)     102.7, 104.2
+   register files (8 pins)    134.8-142.2  124.4-132.5   118.8-123.6  109.5-115.1
+   staging bank 0, bank 1     116.7, 118.1 115.6, 117.1  103.3, 108.3  102.7, 104.2
 
 After the tree the register files lead the registers' mean arrival by
 11.7 to 19.8 ps in the low-power part and trail it by 2.6 to 10.1 ps in
 the compact part. On the signed-off database they lead by 16.1 to
-21.7 ps, and the staging banks by 28.5 and 27.0 ps.
+21.7 ps, and the staging banks by 28.5 and 27.0 ps. The compact part's
+signed-off arrivals were read in run 37, on a rebuild whose final DEF is
+byte-equal to this run's; there its register files trail the registers'
+mean by 0.9 to 5.7 ps.
 
 The worst gate-enable paths (setup at SS, hold at FF) are 212.6 and
 113.9 ps into the read gates, 207.7 and 143.5 ps into the write gates and
@@ -325,7 +328,8 @@ Left unchecked
 - The power report's 420 unconnected cell outputs take activity derived
   from their inputs, not from the bench.
 - The rise of the hold buffers' idle power (0.48 to 0.75 mW) was not
-  traced to its nets.
+  traced to its nets in this run; run 37 traces it to the port buffers
+  on ``rf_rd_data``.
 - The equivalence of the low-power RTL with release 1.2's covers
   functional mode with ``scan_en`` at 0, and rests on the script that
   folds each macro gate into its macro's enables.

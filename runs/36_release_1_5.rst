@@ -22,8 +22,9 @@ Run 36 went in three parts, one whole sign-off at a time:
 one after the other. It did not run as one command in this release, and
 ``make signoff-1.5`` did not run as one target: its sign-off is run 35's
 ``--record`` run, its own checks ran in run 35, and its power part here.
-Run 37 runs ``make signoff-1.4`` and ``make signoff-1.5`` again, each as
-one target, on a machine whose ``build/`` was empty again.
+Run 37, on the next machine, ran ``make signoff`` once, all five
+targets, from a fresh clone of f83e379 with an empty ``build/``
+(``runs/37_release_1_5_clean.rst``).
 
 Release bar
 -----------

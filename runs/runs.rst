@@ -371,3 +371,16 @@ release 1.5, the low-power part (``sme_low_power``).
      - none: runs 35, 27 and 23's layouts rebuilt on the new machine
      - 0
      - 6,272, 6,302 and 6,217
+   * - ``37_release_1_5_clean``
+     - f83e379 (code of 98ddcdb)
+     - fresh clone, empty ``build/``: ``make signoff`` on all five
+       configurations from synthesis, all PASS, each ``record`` 25 of 25,
+       with every own check and the power report; CI from a fresh clone
+     - +11.5 (low-power part); +17.6 (compact); +19.9 (grade); +64.7
+       (1.067 GHz)
+     - 0
+     - +10.8 (sign-off); 2,499, 2,459, 2,450 and 1,972 hold buffers
+     - none: runs 35, 31, 27 and 23's layouts rebuilt, final DEFs
+       byte-equal to run 36's
+     - 0
+     - 6,272, 6,251, 6,302 and 6,217
