@@ -166,14 +166,31 @@ signoff``, against the aim of 20 minutes:
    ci-low-power-place 173 s, ci-low-power-equiv 44 s, ci-low-power-early 261 s, ci-low-power-placed 155 s
    20 passed, 0 failed
 
+Release bar
+-----------
+
+The release bar ran alone, after ``make signoff``, in the same clone and
+build, on the low-power configuration:
+
+.. code-block:: text
+
+   signoff run signoff/sme_low_power.toml --release --out build/signoff-low-power-release   (1,788 s)
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       19 of 19 items passed, 812 s
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS sme_low_power: 31 passed; not applicable: antenna, rebuilt, levels
+
+Its draw left survivors 8, 95 and 104, as in run 36, and each has a
+``[[fault]]`` that catches it.
+
 Not run
 -------
 
-- ``--release`` did not run again: run 36 ran it on
-  ``signoff/sme_low_power.toml`` at 19cb49e. The commits after it change
-  no rule, setting or script that this configuration or its faults use:
-  98ddcdb adds the power report's scripts and make targets, the power
-  part of the ``signoff-1.5`` recipe and the setting
-  ``POWER_IDLE_STOPPED``, which only the power targets read; f83e379 and
-  this record add documents. It did not run on the four earlier
-  configurations, whose inputs are those of run 32.
+- The release bar did not run again on ``signoff/sme.toml``,
+  ``signoff/sme_eco.toml``, ``signoff/sme_1200.toml`` and
+  ``signoff/sme_compact.toml``. Their configurations, constraints, RTL
+  and layouts are those of run 32, but shared make files and check
+  scripts that their faults call have changed since (the white-box bench
+  and the scan shift rule among them). In this run each of their whole
+  sign-offs passed ``mutants``, ``faults`` (13 of 13, and 16 of 16 on
+  each of the other three) and ``record`` under the present scripts.

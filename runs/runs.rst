@@ -375,7 +375,8 @@ release 1.5, the low-power part (``sme_low_power``).
      - f83e379 (code of 98ddcdb)
      - fresh clone, empty ``build/``: ``make signoff`` on all five
        configurations from synthesis, all PASS, each ``record`` 25 of 25,
-       with every own check and the power report; CI from a fresh clone
+       with every own check and the power report; ``--release`` on
+       ``signoff/sme_low_power.toml`` PASS; CI from a fresh clone
      - +11.5 (low-power part); +17.6 (compact); +19.9 (grade); +64.7
        (1.067 GHz)
      - 0

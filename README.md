@@ -28,7 +28,7 @@ in the same slot (`doc/sme_low_power_layout.png`).
 | 1.2 | 7a80c21; faults of 9a307cf | run 25, `runs/25_release_1_2.rst`; run 26 | SIGNOFF PASS on both configurations, and `--release` PASS on both, from a fresh clone (run 25); `--release` PASS on 9a307cf, which plants one more fault (run 26) |
 | 1.3 (1.2 GHz grade) | 31a389e | run 29, `runs/29_release_1_3.rst` | SIGNOFF PASS on all three configurations, and `--release` PASS on all three, from a fresh clone (run 29); the grade's `--record` run is run 28 |
 | 1.4 (compact part) | 3389633; documents in 4b372f6 and afc5f36 | run 32, `runs/32_release_1_4.rst` | SIGNOFF PASS on all four configurations, and `--release` PASS on `signoff/sme_compact.toml`, from a fresh clone (run 32); the compact part's `--record` run is run 31 |
-| 1.5 (low-power part) | 98ddcdb; documents in f83e379 and the commit after it | runs 35 to 37, `runs/35_low_power_signoff.rst`, `runs/36_release_1_5.rst`, `runs/37_release_1_5_clean.rst` | SIGNOFF PASS with `--record` (run 35); `--release` PASS on `signoff/sme_low_power.toml` (run 36); SIGNOFF PASS on all five configurations from a fresh clone, `make signoff` (run 37) |
+| 1.5 (low-power part) | 98ddcdb; documents in f83e379 and the commits after it | runs 35 to 37, `runs/35_low_power_signoff.rst`, `runs/36_release_1_5.rst`, `runs/37_release_1_5_clean.rst` | SIGNOFF PASS with `--record` (run 35); `--release` PASS on `signoff/sme_low_power.toml` (run 36); SIGNOFF PASS on all five configurations and `--release` PASS on `signoff/sme_low_power.toml`, from a fresh clone (run 37) |
 
 Release 1.2 is a metal-only ECO on release 1.1's routed database. The
 register handshake now closes across a fabric reset at any ratio of the core
@@ -102,7 +102,7 @@ read and written at one edge, the equivalence of the netlist with its RTL
 and of its RTL with release 1.2's, views and their constraints, hold
 buffers (2,499, 192 of them on SRAM inputs) and hold gap, and the
 handshake cases on its netlist. Release 1.5 is commit 98ddcdb, with its
-documents in f83e379 and the commit that records run 37. It was released
+documents in f83e379 and the commits that record run 37. It was released
 in runs 36 and 37. In run 36, `signoff run signoff/sme_low_power.toml
 --release` passed (1,889 s, `record` 25 of 25 against run 35), and
 `make signoff-1.1` to `make signoff-1.3` passed; the machine was shut
@@ -114,9 +114,10 @@ every own check passing and the power report of both parts. Every final
 DEF is byte-equal to run 36's, built on the machine before; run 32's
 DEFs were lost with an earlier machine, so byte-equality with them is
 not shown, and the `record` checks hold each configuration's figures to
-its row. `.ci/run` with an empty HOME passed 20 of 20 steps from an
-empty `build/` on a fresh clone of f83e379, in 980 s, beside `make
-signoff`. The specification
+its row. After it, `signoff run signoff/sme_low_power.toml --release`
+passed again in the same clone (1,788 s, faults 19 of 19). `.ci/run`
+with an empty HOME passed 20 of 20 steps from an empty `build/` on a
+fresh clone of f83e379, in 980 s, beside `make signoff`. The specification
 (Low-power part) derives the gates, the clock feed, the hold plan and the
 power by group, and findings G1 to G3 give the test or run of each point.
 
