@@ -243,18 +243,18 @@ picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
 # SIGN-OFF
 # Each release is signed off on its own database with the project's own checks: release 1.1 with its configuration
 # as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, release 1.4, the compact
-# part, and release 1.5, the low-power part, each with its own in its own build folder. The written constraints and the hold-buffer report of
+# part, and release 1.6, the low-power part's revision B, each with its own in its own build folder. The written constraints and the hold-buffer report of
 # each run all run, whatever the first finds. The hand-off views of releases 1.1 and 1.2 come from release 1.2's
 # database, so their constraints are held to that run's slack, and the views of the grade and of the compact part
 # to their own runs.
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.5
+.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.6
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
 	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.5 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.6 || status=1; \
 	exit $$status
 
 signoff-1.1: $(BUILD)/eco/sme.odb
@@ -306,17 +306,19 @@ signoff-1.4: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	exit $$status
 
 # The low-power part's views and checks run in its build folder. Its abstract and final DEF must fit the compact
-# part's slot, so the compact part is built first.
+# part's slot, so the compact part is built first. Revision B's clock at the boundary is held to the compact part's
+# clock files, and both parts' trees are reported level by level.
 LOW_POWER_SIGNOFF = $(BUILD)/signoff-low-power
-LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing gated-clock-checks
+LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing gated-clock-checks check-clock-files tree-levels
 
 # The power by group of both parts, on the routed and on the placed databases. The compact part's report of a stage
 # comes first, since the low-power part's sets it beside its own.
 LOW_POWER_POWER_STAGES := eco place
 
-signoff-1.5: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+signoff-1.6: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	status=0; \
 	$(COMPACT) views || status=1; \
+	$(COMPACT) tree-levels || status=1; \
 	$(MAKE) --no-print-directory low-power-views || status=1; \
 	signoff run signoff/sme_low_power.toml --out $(LOW_POWER_SIGNOFF) || status=1; \
 	for target in $(LOW_POWER_CHECKS); do $(MAKE) --no-print-directory low-power-$$target || status=1; done; \

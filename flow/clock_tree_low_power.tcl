@@ -66,8 +66,15 @@ foreach inst $macro_gates {
 # TREE
 # LVT buffers only: an RVT tree of this size would take some 380 ps at SS against the 350 ps limit. The tool's
 # own bounds on skew and slew come in SME_TREE_OPTIONS.
+# Revision B aims the tree at a slew of 30 ps where the tool's own aim is 37.8 ps. At that aim, on this placement,
+# the tree builder put a lone root beside the clk port over one buffer at the die's centre, and every clock gate a
+# level deeper than in the compact part (gates at levels 4 to 6 against 3 to 6), so the registers sat at levels 7
+# and 8 and were clocked some 39 ps later at SS and 19 ps at FF than the compact part's (record of run 38). The
+# added lateness grew 2.6 times from FF to SS, as that of slow edges does. At the sharper aim the root sits at the
+# centre, the gates at levels 2 to 6 and the registers at 5 to 7, as in the compact part.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tree_options [expr {[info exists ::env(SME_TREE_OPTIONS)] ? $::env(SME_TREE_OPTIONS) : ""}]
+lappend tree_options -max_slew $::env(SME_TREE_SLEW)
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L {*}$tree_options
 
 # MACRO GATES ON THE REGISTER TREE

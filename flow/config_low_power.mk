@@ -9,9 +9,10 @@ include flow/config_compact.mk
 # Each SRAM's own buffer drives the SRAM's gates, strong LVT gates kept out of the sizing by sinks, and is fed a
 # level higher than in the compact part (flow/clock_tree_low_power.tcl).
 export PRE_CTS_TCL = $(DESIGN_DIR)/clock_tree_low_power.tcl
+# Revision B: the tree aims at a slew of 30 ps at the registers, which gives the compact part's depth (seven levels)
+# and its clock arrival at the registers (flow/clock_tree_low_power.tcl).
+export SME_TREE_SLEW = 30
 
 # REPAIR
-# Hold repair on the global routes works to the ECO stage's margin of 8 ps (flow/global_route_low_power.tcl), and
-# the ECO stage repairs any end that the extracted wires leave under it. After the tree it keeps 13 ps.
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/global_route_low_power.tcl
-export SME_ROUTE_HOLD_MARGIN = 8
+# Revision B repairs hold at the compact part's margins: 13 ps after the tree and on the global routes, 8 ps in the
+# ECO stage (revision A took 8 ps on the global routes).

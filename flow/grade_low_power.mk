@@ -17,7 +17,7 @@ FLOW_CONFIG := flow/config_low_power.mk
 GRADE_FLOORPLAN_INPUTS += flow/config_compact.mk
 GRADE_PLACE_INPUTS += flow/config_compact.mk
 GRADE_CTS_INPUTS += flow/config_compact.mk flow/clock_tree_low_power.tcl
-GRADE_ROUTE_INPUTS += flow/config_compact.mk flow/global_route_low_power.tcl
+GRADE_ROUTE_INPUTS += flow/config_compact.mk
 GRADE_FINAL_INPUTS += flow/config_compact.mk
 GRADE_ECO_INPUTS += flow/config_compact.mk
 
@@ -46,3 +46,17 @@ gated-clock-checks:
 	$(MAKE) --no-print-directory same-row || status=1; \
 	$(MAKE) --no-print-directory equiv EQUIV_STAGE=$(FINAL_STAGE) || status=1; \
 	exit $$status
+
+# CLOCK AT THE BOUNDARY (REVISION B)
+# The part is a drop-in for a top balanced to the compact part when clk at the reference register, in both parts'
+# clock files, differs by at most 5 ps, early against early and late against late, at SS and at FF. The bad input is
+# revision A's clock files, whose arrivals lay 18 to 37 ps later.
+CLOCK_FILES_LIMIT := 5
+.PHONY: check-clock-files check-clock-files-bad
+check-clock-files:
+	python3 scripts/clock_files.py $(BUILD)/views $(LOW_POWER_REFERENCE)/views --clock clk --limit $(CLOCK_FILES_LIMIT)
+
+check-clock-files-bad:
+	! python3 scripts/clock_files.py tests/cases/clock_files_revision_a $(LOW_POWER_REFERENCE)/views --clock clk \
+	  --limit $(CLOCK_FILES_LIMIT) > $(CHECKS)/clock_files_bad.txt
+	grep 'clock_files: FAIL' $(CHECKS)/clock_files_bad.txt

@@ -117,4 +117,37 @@ sram-timing:
 	    OUT=$(SRAM_REPORT) FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/sram_timing.tcl > $(SRAM_REPORT)/$$corner.log 2>&1 \
 	    || { grep -h 'sram_timing:\|Error' $(SRAM_REPORT)/$$corner.log; exit 1; }; \
 	done
-	cat $(SRAM_REPORT)/paths_SS.tsv $(SRAM_REPORT)/paths_FF.tsv $(SRAM_REPORT)/lead_FF.tsv
+	cat $(SRAM_REPORT)/paths_SS.tsv $(SRAM_REPORT)/paths_FF.tsv $(SRAM_REPORT)/lead_FF.tsv $(SRAM_REPORT)/launch_lead_FF.tsv
+
+# CLOCK TREE BY LEVEL
+# A report: the clk tree of a stage level by level, the SRAM clock feeds, and the arrivals of the reference register
+# and of each input group's capture registers, at SS and at FF, from the hand-off's written constraints and
+# parasitics (or, with TREE_SPEF empty, wires estimated from the placement). TREE_NO_DRIVERS=1 reads the constraints
+# without their input drivers, as the clock files are written. It fails only on a missing input or a tree that it
+# cannot walk. The bad input is the written constraints without the reference register.
+TREE_STAGE ?= $(FINAL_STAGE)
+TREE_DESIGN ?= $(BUILD)/$(TREE_STAGE)/sme.def
+TREE_SDC ?= $(BUILD)/views/sme_func.sdc
+TREE_SPEF ?= $(BUILD)/views/sme_CORNER.spef
+TREE_NO_DRIVERS ?= 1
+TREE_REPORT ?= $(CHECKS)/tree_levels
+.PHONY: tree-levels tree-levels-bad
+tree-levels:
+	rm -rf $(TREE_REPORT)
+	mkdir -p $(TREE_REPORT)
+	for corner in SS FF; do \
+	  spef=$(subst CORNER,$$(echo $$corner | tr A-Z a-z),$(TREE_SPEF)); \
+	  NO_DRIVERS=$(TREE_NO_DRIVERS) DESIGN=$(TREE_DESIGN) SDC=$(TREE_SDC) SPEF=$$spef CORNER=$$corner OUT=$(TREE_REPORT) \
+	    FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/tree_levels.tcl > $(TREE_REPORT)/$$corner.log 2>&1 \
+	    || { grep -h 'tree_levels:\|Error' $(TREE_REPORT)/$$corner.log; exit 1; }; \
+	  grep -h '^tree_levels:' $(TREE_REPORT)/$$corner.log; \
+	done
+	for corner in SS FF; do cat $(TREE_REPORT)/levels_$$corner.tsv $(TREE_REPORT)/ports_$$corner.tsv; done
+
+tree-levels-bad:
+	rm -rf $(TREE_REPORT)_bad
+	mkdir -p $(TREE_REPORT)_bad
+	sed 's/ -reference_pin \[get_pins {[^}]*}\]//' $(TREE_SDC) > $(TREE_REPORT)_bad/no_reference.sdc
+	! NO_DRIVERS=$(TREE_NO_DRIVERS) DESIGN=$(TREE_DESIGN) SDC=$(TREE_REPORT)_bad/no_reference.sdc SPEF= CORNER=FF \
+	  OUT=$(TREE_REPORT)_bad FLOW_HOME=$(FLOW_HOME) $(OPENROAD_RUN) scripts/tree_levels.tcl > $(TREE_REPORT)_bad/FF.log 2>&1
+	grep 'tree_levels: the constraints name no reference register for clk' $(TREE_REPORT)_bad/FF.log

@@ -168,3 +168,86 @@ foreach macro $macros {
 }
 puts $table [format "registers\t%.1f\t-" $mean]
 close $table
+
+# LEAD OVER THE LAUNCHING REGISTERS
+# Each macro clock pin against the registers that launch into the inputs it clocks: the register file's read pins
+# (raddr_in, ren_in) on rclk, its write pins on wclk, and every input of a staging bank on clk. The registers are
+# found back from those inputs through logic and buffers. Arrivals are midway between early and late; the lead is
+# the registers' arrival less the pin's, as their mean and as the least over them.
+set block [ord::get_db_block]
+proc launching_registers {iterms} {
+  set found [dict create]
+  set seen [dict create]
+  set nets {}
+  foreach iterm $iterms {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} {
+          continue
+        }
+        set inst [$driver getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match ICG* [$master getName]]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL"} {
+          dict set found "[$inst getName]/CLK" 1
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $found]
+}
+set table [open $::env(OUT)/launch_lead_$corner.tsv w]
+puts $table "clock_pin\tarrival_ps\tregisters\tregisters_mean_ps\tlead_mean_ps\tlead_least_ps"
+foreach macro $macros {
+  set inst [sta::sta_to_db_inst $macro]
+  foreach clock_iterm [$inst getITerms] {
+    set clock_name [[$clock_iterm getMTerm] getName]
+    if {$clock_name ni {clk rclk wclk}} {
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![$iterm isInputSignal] || $name in {clk rclk wclk}} {
+        continue
+      }
+      set side [expr {$clock_name eq "rclk" ? "r" : ($clock_name eq "wclk" ? "w" : "")}]
+      if {$side eq "" || [string index $name 0] eq $side} {
+        lappend inputs $iterm
+      }
+    }
+    set registers [launching_registers $inputs]
+    if {![llength $registers]} {
+      puts stderr "sram_timing: no register launches into [$inst getName] on $clock_name"
+      exit 1
+    }
+    set pin [lindex [lmap pin [get_pins -of_objects $macro] {
+      expr {[get_property $pin lib_pin_name] eq $clock_name ? $pin : [continue]}
+    }] 0]
+    set at [arrival $pin]
+    set arrivals [lmap name $registers { arrival [get_pins $name] }]
+    set registers_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $table [format "%s\t%.1f\t%d\t%.1f\t%.1f\t%.1f" [get_full_name $pin] $at [llength $registers] $registers_mean \
+      [expr {$registers_mean - $at}] [expr {[tcl::mathfunc::min {*}$arrivals] - $at}]]
+  }
+}
+close $table
