@@ -325,6 +325,8 @@ signoff-1.6: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	$(MAKE) --no-print-directory low-power-check-views-sdc VIEWS_SIGNOFF=$(LOW_POWER_SIGNOFF)/report.json || status=1; \
 	$(MAKE) --no-print-directory low-power-hold-buffers HOLD_ACTIVITY=$(LOW_POWER_SIGNOFF)/activity/activity.tcl || status=1; \
 	$(MAKE) --no-print-directory low-power-hold-gap GAP_SIGNOFF=$(LOW_POWER_SIGNOFF) || status=1; \
+	$(COMPACT) clock-tree || status=1; \
+	$(MAKE) --no-print-directory low-power-revision-b || status=1; \
 	$(MAKE) --no-print-directory low-power-eco-handshake || status=1; \
 	for stage in $(LOW_POWER_POWER_STAGES); do \
 	  $(COMPACT) power-groups POWER_STAGE=$$stage || status=1; \

@@ -60,3 +60,17 @@ check-clock-files-bad:
 	! python3 scripts/clock_files.py tests/cases/clock_files_revision_a $(LOW_POWER_REFERENCE)/views --clock clk \
 	  --limit $(CLOCK_FILES_LIMIT) > $(CHECKS)/clock_files_bad.txt
 	grep 'clock_files: FAIL' $(CHECKS)/clock_files_bad.txt
+
+# TARGETS OF REVISION B
+# The tree's depth, sign-off's mean clk arrival and the own script's skew against the compact part's, each input
+# group's capture registers behind the reference register at FF against the compact part's, each macro clock pin
+# against revision A's, and the hold-buffer budget (scripts/revision_b.py). It reads the reports of make tree-levels,
+# clock-tree, sram-timing and hold-buffers of both parts and both parts' sign-off runs, so it runs after them.
+# It failed on revision A's reports (record of run 39).
+REVISION_B_SIGNOFF ?= $(GRADE_SIGNOFF)/report.json
+REVISION_B_REFERENCE_SIGNOFF ?= $(GRADE_TOP)/signoff-compact/report.json
+.PHONY: revision-b
+revision-b:
+	python3 scripts/revision_b.py --part $(CHECKS) --reference $(LOW_POWER_REFERENCE)/checks \
+	  --signoff $(REVISION_B_SIGNOFF) --reference-signoff $(REVISION_B_REFERENCE_SIGNOFF) --items $(CHECKS)/revision_b.items
+	python3 scripts/verdict.py --pending signoff/pending revision_b $(CHECKS)/revision_b.items

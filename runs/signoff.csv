@@ -101,16 +101,16 @@ sme_low_power,bench_issue_interval_cycles,8
 sme_low_power,bench_macs_per_cycle,32
 sme_low_power,bench_stall_credit_cycles,0
 sme_low_power,bench_writeback_interval_cycles,8
-sme_low_power,cell_area_um2,6272.39
+sme_low_power,cell_area_um2,6255.97
 sme_low_power,core_area_um2,15569.1
 sme_low_power,die_area_um2,16124.3
 sme_low_power,excepted_endpoints,1400
 sme_low_power,exceptions,13
-sme_low_power,hold_slack_ns,0.010775
+sme_low_power,hold_slack_ns,0.012484
 sme_low_power,max_delays_ns,3.4375
 sme_low_power,period_ns,0.9375
-sme_low_power,power_mw,41.6549
-sme_low_power,setup_slack_ns,0.011534
+sme_low_power,power_mw,41.7225
+sme_low_power,setup_slack_ns,0.015213
 sme_low_power,synth_cells,28523
 sme_low_power,timed_endpoints,43498
-sme_low_power,wire_length_um,228273
+sme_low_power,wire_length_um,228420
