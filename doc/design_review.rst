@@ -18,7 +18,11 @@ E6 (run 27). A reading of the plan of release 1.4, the compact part,
 against release 1.2's floorplan, pin, supply and spare-cell scripts gave F1
 to F3, and the compact part's first sign-off gave F4 (run 30). A reading of
 the plan of release 1.5, the low-power part, against the compact part's
-clock-tree script, records and scan rules gave G1 to G3. The table keeps
+clock-tree script, records and scan rules gave G1 to G3. A reading of the
+plan of release 1.6, the low-power part's revision B, against the records of
+the compact part and revision A, the integration notes, the clock-tree and
+global-route scripts, the hold-buffer classifier and the functional
+constraints gave H1 to H5. The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -673,6 +677,85 @@ that part of the fix is still without a test.
      - Passes (run 35): no macro clock edge in 1,527 shift cycles with
        1,306 enables high; the compact part's netlist fails the same count
        with 15,270 edges (run 37)
+   * - H1
+     - Revision A's macros led the registers mostly because its
+       registers were late (mean 131.2 ps at FF against 117.9). With the
+       registers back, revision A's pins lead by only 3 to 8 ps (register
+       files) and 14 to 15 ps (staging), about 525 to 620 SRAM-input
+       buffers.
+     - High
+     - Every macro clock pin no later than revision A's; revision A's
+       leads kept only by feeding higher, without a feed buffer slowing
+       the branch below it; at most 867 SRAM-input buffers; leads taken
+       against the registers that launch into each macro.
+     - ``make low-power-sram-timing`` (with ``launch_lead_FF.tsv``) after
+       the tree and at sign-off; ``make low-power-hold-buffers``; layouts
+       38a and 38b; ``make low-power-revision-b`` (``sram_pin`` items).
+     - Passes on the pins (run 39): register files 102.1 to 108.3 ps at
+       FF against 109.5 to 115.1, staging 100.4 and 98.3 against 102.7
+       and 104.2; leads over the launching registers 11.8 to 27.6 ps on
+       average; 69 SRAM-input buffers. Revision A's leads over the mean
+       are not kept: fed a level higher (38b) the pins reached them but
+       the reference register moved 3.1 ps later at FF (run 38)
+   * - H2
+     - The integration notes' 191.0 against 227.5 ps at SS look like a
+       midway against a late arrival, so the move would be about 20 ps,
+       and a tree held to 191.0 as late would come out early, costing
+       input setup.
+     - High
+     - Early against early and late against late at SS and FF, from both
+       parts' clock files; the table corrected.
+     - Clock files side by side in the record of run 38 and the
+       integration notes; ``make low-power-check-clock-files``, seen to
+       fail on revision A's files (``make
+       low-power-check-clock-files-bad``).
+     - Passes (runs 38 and 39): both figures were late arrivals, so the
+       old table compared late with late and the move was 36.5 ps at SS
+       (34.8 early) and 19.2 at FF (18.3 early); revision B lies +3.4,
+       +3.7, +2.9 and +3.3 ps from the compact part; revision A's files
+       fail by 18.3 to 36.5 ps
+   * - H3
+     - The gap rule asks 17 to 23 ps after the tree and 11 to 16 ps on
+       the global routes, and run 33 went over 2,500 at 11 ps and more on
+       the global routes, so "no departure" cannot meet 2,350.
+     - High
+     - The compact part's margins (13, 13, 8 ps), each stage's gap
+       measured, no end short after the ECO stage.
+     - ``make low-power-hold-gap`` on the placement, global-route and
+       extracted estimates; the ECO stage's log; sign-off ``slack``.
+     - Passes (run 39): gaps -12.1, -9.1 and -5.0 ps (the rule would ask
+       14.1, 11.1 and 7.0); no end short in the ECO stage; hold +12.5 ps
+       at FF; 1,772 hold buffers against the budget of 2,350
+   * - H4
+     - Every input is registered at its edge and delays count from the
+       register nearest the mean, so the 607 more port buffers are set by
+       the port registers' offset behind the reference at FF, which no
+       insertion or skew target binds.
+     - Medium
+     - A target on that offset per port group, no larger than the
+       compact part's, won by the tree's shape.
+     - ``make low-power-tree-levels`` and ``make compact-tree-levels``
+       (offsets per port group at FF); ``make low-power-hold-buffers``;
+       the port setup paths at SS (``scripts/path_classes.py``); ``make
+       low-power-revision-b`` (``port_offset`` items).
+     - Open on two items (run 39, ``signoff/pending``): ``rf_rd_data``
+       latest +5.8 ps against +5.6 and ``rf_rd_gnt`` mean +2.0 against
+       +1.7; the other six offsets are at or under the compact part's.
+       The 607 were all on ``rf_rd_data`` (run 38); revision B has 1,107
+       port buffers against 1,008, its median timed skew still 23.2 ps
+       against 17.8. Port setup: ``rf_wr_ready`` +15.2 ps, ``rf_rd_gnt``
+       +28.4 ps at SS
+   * - H5
+     - The plan expected a few tenths of a mW; the records give 3.018
+       and 3.006 mW of clock network for seven and eight levels, and 150
+       fewer buffers save about 0.05 mW.
+     - Low
+     - No saving expected; the locked 46.0 mW stands.
+     - Sign-off ``power``; ``make low-power-power-groups``.
+     - Passes (run 39): 41.72 mW against at most 46.0 (revision A
+       41.65); by group the clock network draws 3.32 mW against 3.01
+       (625 ``clk`` buffers against 493) and the hold buffers 0.57 against
+       0.89 mW in the workload
 
 Release 1.3's records give the flow's hold-buffer counts by class (run 27)
 beside those of ``make hold-buffers`` without saying that the two classify

@@ -605,66 +605,112 @@ version 1. Each of the six SRAM macros is clocked only in the cycles that
 read or write it, so the block draws far less power in the workload and
 when it idles.
 
+Release 1.6 is the low-power part's revision B, and its views replace
+revision A's (``build/low_power/views``). It is the same RTL in the same
+slot with the same pins, ports, modes and scan ports; only the clock tree,
+the hold repair and what follows from them changed, and with them the
+scan chains' order (its own ``scan_chains.tsv``), the timing models and
+the parasitics. Its ``clk`` insertion at the reference register is the
+compact part's within 3.7 ps (Clock and timing views below).
+
 .. list-table::
    :header-rows: 1
 
    * - Figure at TT
      - Compact part
-     - Low-power part
+     - Low-power part, revision A
+     - Low-power part, revision B
    * - Block power in the workload, sign-off ``power``
      - 63.67 mW (run 31)
      - 41.65 mW (run 35)
+     - 41.72 mW (run 39)
    * - Block power in the workload, ``make power-groups``
      - 63.77 mW
      - 41.75 mW
+     - 41.82 mW
    * - The same without the stated SRAM power
      - 45.77 mW
      - 23.75 mW
+     - 23.82 mW
    * - Block power in the bench's idle window, ``make power-groups``
      - 49.89 mW
      - 21.42 mW
+     - 21.22 mW
    * - The same without the stated SRAM power
      - 31.89 mW
      - 3.42 mW
+     - 3.22 mW
    * - Idle power over 32 instances, without the stated SRAM power
      - 1,020 mW
      - 109 mW
+     - 103 mW
 
 The first four power figures include the 2.5 mW per register file and
 4 mW per staging SRAM that the specification sets for IR analysis at full
 rate, which the power reports add whatever the macros do. The SRAM
 figures are estimates from the macros' only view. ``make power-groups``
 runs on the routed netlist with extracted wires and the activity of the
-bench on that netlist (run 35's layouts of both parts). The idle window
+bench on that netlist (run 35's layouts of the compact part and revision
+A, run 39's of revision B). The idle window
 is the last 195 cycles of the bench's workload run (2,176 to 2,359 ns),
 with both clocks running, no instruction in flight and no GRF write, and
 no macro clock edge of the low-power part falls in it. The static drop
-inside the block is 0.59% on VDD and 0.57% on VSS (run 35).
+inside the block is 0.54% on VDD and 0.57% on VSS in revision B (run 39;
+revision A 0.59% and 0.57%, run 35).
 
 Clock and timing views
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The low-power part has a clock tree of its own, so the top must read its
-own views. Its ``clk`` insertion at the reference register is longer than
-the compact part's:
+own views. Release 1.6 is its revision B, laid out again in the same slot
+with the same RTL so that its clock at the boundary is the compact
+part's. The clock files of the views give ``clk`` at the reference
+register, the register that the port delays count from, in ps:
 
 .. list-table::
    :header-rows: 1
 
-   * - ``clk`` at the reference register, late
-     - Compact part
-     - Low-power part
-   * - SS
-     - 191.0 ps
-     - 227.5 ps
-   * - FF
-     - 116.0 ps
-     - 135.2 ps
+   * - ``clk`` at the reference register
+     - Compact part (release 1.4)
+     - Low-power part, revision A (release 1.5)
+     - Low-power part, revision B (release 1.6)
+   * - SS, early
+     - 159.1
+     - 193.8
+     - 162.4
+   * - SS, late
+     - 191.0
+     - 227.5
+     - 194.7
+   * - FF, early
+     - 98.0
+     - 116.4
+     - 100.9
+   * - FF, late
+     - 116.0
+     - 135.2
+     - 119.3
 
-The port budgets are those of the 1.067 GHz part and hold against the
-views (``make low-power-check-views``, 55 of 55, run 35), so a top built
-to those budgets needs no change. A top that balanced its own tree to the
-compact part's insertion must balance it again to these figures.
+The compact part's figures are run 37's rebuild of release 1.4, revision
+A's run 37's rebuild of release 1.5, and revision B's run 38's layout,
+signed off in run 39. The table of release 1.5 gave 191.0 against
+227.5 ps at SS and 116.0 against 135.2 ps at FF; each is a late arrival
+in the clock files, so that table compared late with late and did not mix
+a midway and a late figure. Revision A moved the arrival by 34.8 to
+36.5 ps at SS and 18.3 to 19.2 ps at FF.
+
+Revision B lies within 3.7 ps of the compact part at both corners,
+early against early and late against late. ``make
+low-power-check-clock-files`` holds it there: it fails when any of the
+four differs by more than 5 ps, and it fails on revision A's clock files
+(``make low-power-check-clock-files-bad``). A top balanced to the compact
+part's views needs no new balance for revision B. Its hold into the
+block's inputs loses the 3.3 ps by which the late arrival moved at FF
+(3.7 ps at SS), which the block's own hold repair does not see, so a top
+that met that hold with less than 3.3 ps to spare must check it again. A top balanced to
+revision A's views must balance again. The port budgets are those of the
+1.067 GHz part and hold against the views (``make
+low-power-check-views``).
 
 Views
 ~~~~~
@@ -677,11 +723,14 @@ own placement, so only its own ``scan_chains.tsv`` and
 part's, ``constraints/sme_compact_func.sdc`` and
 ``constraints/sme_compact_shift.sdc``.
 ``make low-power-check-views-lef`` holds its abstract to the compact
-part's outline and 587 pins, and passed (run 35). ``make low-power-check-views-sdc`` holds the written constraints to the
-part's own sign-off (``build/signoff-low-power``), and passed 35 of 35
-(run 35). The largest difference is -14.0 ps, on shift setup at SS, and
-in ``func`` it is -5.8 ps on output setup at SS, against a limit of
-18.75 ps.
+part's outline and 587 pins, and passed on revision B (run 38; revision
+A in run 35). ``make low-power-check-views-sdc`` holds the written
+constraints to the part's own sign-off (``build/signoff-low-power``), and
+passed 35 of 35 on revision B (run 39). The largest difference is
+-13.0 ps, on shift setup at SS, and in ``func`` it is -2.7 ps on setup at
+SS, against a limit of 18.75 ps (revision A: -14.0 and -5.8 ps, run 35).
+Revision A's views are no longer written from this commit; release 1.5
+writes them from its own.
 
 Test
 ~~~~
@@ -696,9 +745,11 @@ order of its own ``scan_chains.tsv``.
 Hold buffers
 ~~~~~~~~~~~~
 
-The low-power part's 2,499 hold buffers take 211.3 um2 and 900 uW per
-instance in the workload, 28.8 mW over 32 instances (``make
-low-power-hold-buffers``, run 35). Of them 1,615 serve port paths, 192
-SRAM inputs, 661 other ``clk`` paths and 31 scan links. The port paths
-take 607 more than in the compact part. The minimum input delay that
-Hold buffers above discusses applies to them as well.
+Revision B's 1,772 hold buffers take 146.3 um2 and 567 uW per instance
+in the workload, 18.1 mW over 32 instances (``make
+low-power-hold-buffers``, run 39). Of them 1,107 serve port paths, 69
+SRAM inputs, 548 other ``clk`` paths and 48 scan links. Revision A had
+2,499 (211.3 um2, 900 uW; 1,615 on port paths). Revision B's budget is
+2,350, so 578 buffers stay free under the cap of 2,500 for the hold fixes
+of a later metal ECO. The minimum input delay that Hold buffers above
+discusses applies to them as well.

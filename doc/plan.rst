@@ -1411,6 +1411,11 @@ block power at TT in the workload. It is built in its own build folder
 (``make low-power-TARGET``) from release 1.2's patched RTL with one more
 patch, ``rtl/low_power.patch``, applied to its own copy.
 
+The subsections up to Power describe revision A (release 1.5). Release
+1.6, revision B, keeps its RTL, gates, feed rule and slot, and changes the
+clock tree and the hold margins; where its figures differ they are in
+Revision B, which replaces revision A's Hold repair of the low-power part.
+
 Macro clock gates
 ~~~~~~~~~~~~~~~~~
 
@@ -1693,6 +1698,176 @@ compact part and 38.90 mW for the low-power part in the workload, a saving
 of 22.25 mW, and 22.21 mW of it in the macro clock edges. The placed
 design has no clock tree and no hold buffers yet, so its totals lie about
 2.8 mW under the routed ones.
+
+Revision B
+~~~~~~~~~~
+
+Release 1.6 is the low-power part's revision B: the same RTL, configuration,
+locked limits, frozen table, outline, macro places, pins, supply mesh and
+spare grid, with a new clock tree and the compact part's hold margins
+(architecture plan, Low-power part, revision B). Revision A clocked the
+reference register 34.8 to 36.5 ps later at SS and 18.3 to 19.2 ps later
+at FF than the compact part, so it was no drop-in for a top balanced to
+the compact part, and its 2,499 hold buffers left no room for a metal
+ECO's hold fixes.
+
+*The tree and its depth.* 9,994 of the 10,242 ``clk`` registers sit behind
+the RTL's 74 clock gates, so the level of the gates sets the tree's depth.
+Revision A's tree builder, at its own slew aim of 37.8 ps, put a lone root
+beside the ``clk`` port over one buffer at the die's centre, and reached
+the gates at levels 5 to 7 (weighted by their registers 5.87, against the
+compact part's 3.77), so its registers sat at levels 7 and 8 (run 38).
+Revision B aims the tree at a slew of 30 ps (``SME_TREE_SLEW`` in
+``flow/config_low_power.mk``). The lateness left once the lone root was
+taken out grew 2.6 times from FF to SS, where the tree's own delay grows
+1.6 times, the mark of slow edges on the upper levels; at the sharper aim
+the tree builder puts the root at the centre, drives seven branches from
+it and reaches the gates at levels 2 to 6 (weighted 3.81). The tree has
+seven levels, with the registers at depths 5 to 7, and 625 buffers on
+``clk`` against the compact part's 504. A sharper aim still (25 to 28 ps)
+gained nothing at SS, and a 26 ps aim clocked the registers later once
+routed (run 38).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` at the reference register (clock files), ps
+     - Compact part
+     - Revision A
+     - Revision B
+   * - SS, early and late
+     - 159.1, 191.0
+     - 193.8, 227.5
+     - 162.4, 194.7
+   * - FF, early and late
+     - 98.0, 116.0
+     - 116.4, 135.2
+     - 100.9, 119.3
+   * - Sign-off's mean arrival at SS
+     - 200.5
+     - 220.8
+     - 203.2
+   * - Own script, insertion and skew at SS
+     - 208.5, 38.5
+     - 237.6, 34.6
+     - 201.5, 26.7
+
+The boundary is held to the compact part's clock files within 5 ps, early
+against early and late against late, at SS and FF (``make
+low-power-check-clock-files``). Sign-off's mean arrival stays 2.7 ps over
+the compact part's, an open target (``signoff/pending``).
+
+*The SRAM feed and leads.* Each SRAM's ``BUFx12f`` is still fed three
+buffers above the nearest leaf of ungated ``clk`` registers, which on the
+new tree is a level-3 net, and drives the macro's DC-class gates. Every
+macro clock pin arrives earlier than in revision A (G1), and leads the
+registers that launch into it (``launch_lead_FF.tsv`` of ``make
+low-power-sram-timing``, signed-off database, FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro clock pins
+     - Arrival, revision B (revision A), ps
+     - Launching registers
+     - Mean lead, least lead, ps
+   * - register files, ``wclk``
+     - 102.1 to 108.0 (109.5 to 114.7)
+     - 72 each
+     - 22.7 to 27.6, 15.8 to 20.4
+   * - register files, ``rclk``
+     - 102.2 to 108.3 (109.5 to 115.1)
+     - 8 each
+     - 11.8 to 17.9, 11.4 to 17.5
+   * - staging banks 0 and 1
+     - 100.4, 98.3 (102.7, 104.2)
+     - 272 each
+     - 21.3 and 23.4, 19.7 and 21.8
+
+Fed one level higher, the pins reached the plan's aim (register files 93.2
+to 98.7 ps, staging 87.0 and 87.5 ps), but the feed buffers on the higher
+nets clocked the registers below them later and moved the reference
+register 3.1 ps at FF, past the boundary's 5 ps (run 38, H1). On the
+chosen tree the feeds cost the registers about 1.1 ps of mean arrival at
+SS and 8.8 ps at the latest (run 38, the same tree built without them).
+
+*The port-register offsets.* Input delays count from the reference
+register, and every input is registered at its edge, so the port class of
+hold buffers follows how far behind the reference the capture registers
+are clocked at FF (H4). Late against late, mean and latest, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port group
+     - Compact part
+     - Revision A
+     - Revision B
+   * - ``rf_rd_data`` (1,280)
+     - +0.3, +5.6
+     - +0.5, +8.0
+     - -0.9, +5.8
+   * - ``rf_rd_gnt`` (46)
+     - +1.7, +3.9
+     - -5.4, -2.5
+     - +2.0, +3.1
+   * - ``rf_wr_ready`` (23)
+     - +11.7, +14.0
+     - +5.5, +10.0
+     - +2.9, +5.6
+   * - ``disp_valid``, ``disp_instr`` (104)
+     - +2.2, +4.9
+     - -2.2, -1.2
+     - -0.9, +3.0
+
+The tree's shape brought them back; no register was pulled ahead. Two
+figures stay a fraction of a ps over the compact part's (``signoff/pending``).
+
+*Hold margins and budget.* The margins are the compact part's: 13 ps after
+the tree and on the global routes, 8 ps in the ECO stage, which repairs
+any end that the extracted wires leave under it (H3). The worst gaps near
+the margin are -12.1, -9.1 and -5.0 ps on the placement, global-route and
+extracted estimates (run 39). The budget is 2,350 hold buffers, 150 under
+the cap for a later metal ECO, and at most 867 on SRAM inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Hold buffers by class (``make hold-buffers``)
+     - Compact part
+     - Revision A
+     - Revision B
+   * - Port paths
+     - 1,008
+     - 1,615
+     - 1,107
+   * - SRAM inputs
+     - 867
+     - 192
+     - 69
+   * - Other ``clk`` paths
+     - 525
+     - 661
+     - 548
+   * - Scan links
+     - 59
+     - 31
+     - 48
+   * - All
+     - 2,459
+     - 2,499
+     - 1,772
+
+After the tree the flow had 856, after the global routes 1,772, and the
+ECO stage added none. The block has 578 buffers of room under the cap.
+
+*Power.* No saving was expected from revision B (H5): the locked
+46.0 mW stands, and sign-off gave 41.72 mW against revision A's 41.65 mW.
+By group (``make low-power-power-groups``, run 39) the clock network
+draws 3.32 mW in the workload against revision A's 3.01 mW, for the
+sharper tree's 625 buffers, and the hold buffers 0.57 mW against
+0.89 mW. In the idle window the block draws 21.22 mW (3.22 mW without the
+stated SRAM power) against revision A's 21.42 mW.
 
 RTL freeze
 ----------

@@ -11,8 +11,9 @@ writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
 release 1.1 (``sme``) and of runs 23 and 24, whose figures are equal, for
 release 1.2 (``sme_eco``), of run 28 for release 1.3, the 1.2 GHz
 grade (``sme_1200``), whose slack figures are at 833.3 ps, of run 31
-for release 1.4, the compact part (``sme_compact``), and of run 35 for
-release 1.5, the low-power part (``sme_low_power``).
+for release 1.4, the compact part (``sme_compact``), and of run 39 for
+release 1.6, the low-power part's revision B (``sme_low_power``), which
+replaced run 35's figures of revision A (release 1.5).
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +386,24 @@ release 1.5, the low-power part (``sme_low_power``).
        byte-equal to run 36's
      - 0
      - 6,272, 6,251, 6,302 and 6,217
+   * - ``38_low_power_revision_b_layouts``
+     - c973ff6 (flow); trials on the placement of f83e379
+     - causes of revision A's clock traced from reports; tree trials at
+       the tree stage (T1 to T12); layouts 38a (chosen), 38b and 38c to
+       the ECO stage or final stage; views of 38a
+     - +14.7 (flow, 38a); clock files within 3.7 ps of the compact part's
+     - 0
+     - +13.0 (flow); 1,772 hold buffers (38a), 1,678 (38b), 1,690 (38c)
+     - 7 tracks on 7 edges, none short (38a)
+     - not run
+     - not recorded
+   * - ``39_low_power_revision_b_signoff``
+     - c973ff6, checks in the commit that records it
+     - ``--record`` PASS on layout 38a, and every own check of
+       ``make signoff-1.6``; the targets check open on three items
+     - +15.2 (sign-off); 41.72 mW at TT
+     - 0
+     - +12.5 (sign-off); 1,772 hold buffers
+     - 7 tracks on 7 edges, none short
+     - 0
+     - 6,256
