@@ -305,6 +305,11 @@ Hold
      - 2,499: 211.3 um2, 900 uW
      - 2,459: 205.0 um2, 836 uW
 
+By the flow's own classes, which follow each buffer chain to the pins it
+ends on (so a port path's buffers count as ``data``), the tree stage left
+856 (scan links 39, data 779, SRAM inputs 38) and the global routes 1,772
+(59, 1,645 and 68); the ECO stage added none.
+
 The margins are the compact part's, 13, 13 and 8 ps. ``make
 low-power-hold-gap`` gives worst gaps, among the ends within 40 ps of the
 margin, of -12.1 ps on the placement estimate, -9.1 ps on the global
@@ -411,3 +416,12 @@ clock files by 18.3 to 36.5 ps and ``make low-power-tree-levels-bad``
 stopped on the written constraints without their reference register, as
 they must; ``scripts/revision_b.py`` failed on revision A's reports, read
 by hand from run 37's build (5 items failed).
+
+CI
+--
+
+``.ci/run`` with an empty HOME passed 20 of 20 steps from an empty
+``build/`` on a fresh clone of e170bef, in 688 s, beside a ``make
+signoff`` from a fresh clone of 0588fde. The low-power part's four steps
+took 90, 22, 132 and 70 s (place, equivalence of the placed netlist,
+sign-off's early run, placed-design check).

@@ -30,7 +30,7 @@ its hold repair leaves room for a metal ECO
 | 1.2 GHz grade (`signoff/sme_1200.toml`) | 1.3 | 31a389e | 27 to 29 | released; rebuilt byte-equal in run 37 |
 | Compact part (`signoff/sme_compact.toml`) | 1.4 | 3389633 | 30 to 32 | released; rebuilt byte-equal in run 37 |
 | Low-power part, revision A | 1.5 | 98ddcdb | 33 to 37 | released; rebuilds from its own commit; no longer in `signoff/sme_low_power.toml` |
-| Low-power part, revision B (`signoff/sme_low_power.toml`) | 1.6 | flow c973ff6; checks and record in the commits after it | 38 and 39 | SIGNOFF PASS with `--record` (run 39); every own check passes but the targets check, open on three items in `signoff/pending`; not released: the fresh-clone `make signoff` and `--release` have not run |
+| Low-power part, revision B (`signoff/sme_low_power.toml`) | 1.6 | flow c973ff6; targets check and recorded figures 0588fde; documents e170bef and after | 38 and 39 | SIGNOFF PASS with `--record` (run 39); every own check passes but the targets check, open on three items in `signoff/pending`; not released: the fresh-clone `make signoff` and `--release` have not run |
 
 ## Releases
 
@@ -124,7 +124,9 @@ compact part's 200.5 ps, the latest `rf_rd_data` capture register lies
 `rf_rd_gnt` registers 2.0 ps on average against 1.7 ps. Release 1.6 is
 not released yet: the fresh-clone `make signoff` on all five
 configurations and `--release` on `signoff/sme_low_power.toml` have not
-run on it. The specification (Low-power part, Revision B) gives the tree,
+run on it. `.ci/run` with an empty HOME passed 20 of 20 steps from an
+empty `build/` on a fresh clone of e170bef, in 688 s, beside that `make
+signoff`, which started at 0588fde from a fresh clone. The specification (Low-power part, Revision B) gives the tree,
 the SRAM feed and leads, the port-register offsets and the hold budget,
 and findings H1 to H5 give the test or run of each point.
 
@@ -206,10 +208,12 @@ Open, and known:
   alone (1,306 enables high in 1,527 shift cycles, no edge). The macro
   clock count allows any edge in a reset cycle.
 - The power report (`make low-power-power-groups`) takes the activity of
-  420 unconnected cell outputs from their inputs, not from the bench. In
-  the idle window the low-power part's hold buffers draw 0.75 mW against
-  the compact part's 0.48 mW: the port buffers on `rf_rd_data`, whose
-  inputs the bench keeps toggling there, are 1,380 against 769 (run 37).
+  unconnected cell outputs from their inputs, not from the bench (420 of
+  them in revision A; not counted again on revision B). In the idle
+  window revision B's hold buffers draw 0.52 mW against the compact
+  part's 0.48 mW (revision A 0.75 mW): the port buffers on `rf_rd_data`,
+  whose inputs the bench keeps toggling there, are 884 against 769
+  (1,380 in revision A; run 39).
 - The compact part keeps the global routes' hold margin at 13 ps although
   their worst gap near the margin is -13.7 ps, where the rule of the gap
   plus 2 ps would ask for 16 ps. A wider margin pads ends that the
