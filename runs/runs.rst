@@ -407,3 +407,15 @@ replaced run 35's figures of revision A (release 1.5).
      - 7 tracks on 7 edges, none short
      - 0
      - 6,256
+   * - ``40_release_1_6``
+     - 98ddcdb (release 1.5 rebuilt); 0588fde (``make signoff``); e170bef
+       (CI)
+     - release 1.5's low-power layout rebuilt from its commit, final DEF
+       byte-equal to run 37's; ``make signoff`` from a fresh clone,
+       unfinished in this record; CI 20 of 20
+     - as runs 37 and 39
+     - 0
+     - as runs 37 and 39
+     - as runs 37 and 39
+     - 0
+     - as runs 37 and 39

@@ -42,7 +42,7 @@ its hold repair leaves room for a metal ECO
 | 1.3 (1.2 GHz grade) | 31a389e | run 29, `runs/29_release_1_3.rst` | SIGNOFF PASS on all three configurations, and `--release` PASS on all three, from a fresh clone (run 29); the grade's `--record` run is run 28 |
 | 1.4 (compact part) | 3389633; documents in 4b372f6 and afc5f36 | run 32, `runs/32_release_1_4.rst` | SIGNOFF PASS on all four configurations, and `--release` PASS on `signoff/sme_compact.toml`, from a fresh clone (run 32); the compact part's `--record` run is run 31 |
 | 1.5 (low-power part) | 98ddcdb; documents in f83e379 and the commits after it | runs 35 to 37, `runs/35_low_power_signoff.rst`, `runs/36_release_1_5.rst`, `runs/37_release_1_5_clean.rst` | SIGNOFF PASS with `--record` (run 35); `--release` PASS on `signoff/sme_low_power.toml` (run 36); SIGNOFF PASS on all five configurations and `--release` PASS on `signoff/sme_low_power.toml`, from a fresh clone (run 37) |
-| 1.6 (low-power part, revision B) | not released; flow c973ff6 | runs 38 and 39, `runs/38_low_power_revision_b_layouts.rst`, `runs/39_low_power_revision_b_signoff.rst` | SIGNOFF PASS with `--record` (run 39); release runs open |
+| 1.6 (low-power part, revision B) | not released; flow c973ff6 | runs 38 to 40, `runs/38_low_power_revision_b_layouts.rst`, `runs/39_low_power_revision_b_signoff.rst`, `runs/40_release_1_6.rst` | SIGNOFF PASS with `--record` (run 39); release runs open (run 40) |
 
 Release 1.2 is a metal-only ECO on release 1.1's routed database. The
 register handshake now closes across a fabric reset at any ratio of the core
@@ -122,11 +122,14 @@ cause: sign-off's mean `clk` arrival at SS is 203.2 ps against the
 compact part's 200.5 ps, the latest `rf_rd_data` capture register lies
 5.8 ps behind the reference register at FF against 5.6 ps, and the
 `rf_rd_gnt` registers 2.0 ps on average against 1.7 ps. Release 1.6 is
-not released yet: the fresh-clone `make signoff` on all five
-configurations and `--release` on `signoff/sme_low_power.toml` have not
-run on it. `.ci/run` with an empty HOME passed 20 of 20 steps from an
-empty `build/` on a fresh clone of e170bef, in 688 s, beside that `make
-signoff`, which started at 0588fde from a fresh clone. The specification (Low-power part, Revision B) gives the tree,
+not released yet: a fresh-clone `make signoff` of 0588fde on all five
+configurations had passed `signoff/sme.toml` and `signoff/sme_eco.toml`
+and was still running when this was written, and `--release` on
+`signoff/sme_low_power.toml` has not run (run 40). `.ci/run` with an
+empty HOME passed 20 of 20 steps from an empty `build/` on a fresh clone
+of e170bef, in 688 s, beside it. Release 1.5 still rebuilds from its own
+commit: a fresh clone of 98ddcdb gave revision A's final DEF byte-equal
+to run 37's (run 40). The specification (Low-power part, Revision B) gives the tree,
 the SRAM feed and leads, the port-register offsets and the hold budget,
 and findings H1 to H5 give the test or run of each point.
 
