@@ -27,8 +27,15 @@ CI
 -----------------------------------
 
 A clone of 0588fde with an empty ``build/`` started ``make signoff`` on
-all five configurations at 22:07 UTC. By 22:59 it had rebuilt release
-1.1 and 1.2 from synthesis and given SIGNOFF PASS on ``signoff/sme.toml``
-(30 passed) and ``signoff/sme_eco.toml`` (31 passed). The rest of it was
-still running when this record was written, and ``--release`` on
-``signoff/sme_low_power.toml`` had not run.
+all five configurations at 22:07 UTC. It rebuilt all five databases from
+synthesis, and by 01:00 it had given SIGNOFF PASS on ``signoff/sme.toml``
+(30 passed), ``signoff/sme_eco.toml``, ``signoff/sme_1200.toml`` and
+``signoff/sme_compact.toml`` (31 passed each), each ``record`` 25 of 25.
+Every final DEF is byte-equal to the one it rebuilds: revision B's
+(MD5 ``217d0d5e...``) to run 39's database, release 1.1's, the spare-cell
+ECO's, the grade's and the compact part's to run 37's. Revision B's
+rebuilt clock file gives ``clk`` at the reference register at 162.4 and
+194.7 ps at SS, as in run 39. The sign-off of ``signoff/sme_low_power.toml``
+and the own checks of ``make signoff-1.6`` were still running when this
+record was written, and ``--release`` on ``signoff/sme_low_power.toml``
+had not run.

@@ -123,9 +123,11 @@ compact part's 200.5 ps, the latest `rf_rd_data` capture register lies
 5.8 ps behind the reference register at FF against 5.6 ps, and the
 `rf_rd_gnt` registers 2.0 ps on average against 1.7 ps. Release 1.6 is
 not released yet: a fresh-clone `make signoff` of 0588fde on all five
-configurations had passed `signoff/sme.toml` and `signoff/sme_eco.toml`
-and was still running when this was written, and `--release` on
-`signoff/sme_low_power.toml` has not run (run 40). `.ci/run` with an
+configurations rebuilt every database byte-equal (revision B's to run
+39's) and had passed four configurations, each `record` 25 of 25, with
+the low-power part's sign-off and checks still running when this was
+written, and `--release` on `signoff/sme_low_power.toml` has not run
+(run 40). `.ci/run` with an
 empty HOME passed 20 of 20 steps from an empty `build/` on a fresh clone
 of e170bef, in 688 s, beside it. Release 1.5 still rebuilds from its own
 commit: a fresh clone of 98ddcdb gave revision A's final DEF byte-equal
