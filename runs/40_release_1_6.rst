@@ -26,16 +26,33 @@ CI
 ``make signoff`` from a fresh clone
 -----------------------------------
 
-A clone of 0588fde with an empty ``build/`` started ``make signoff`` on
-all five configurations at 22:07 UTC. It rebuilt all five databases from
-synthesis, and by 01:00 it had given SIGNOFF PASS on ``signoff/sme.toml``
-(30 passed), ``signoff/sme_eco.toml``, ``signoff/sme_1200.toml`` and
-``signoff/sme_compact.toml`` (31 passed each), each ``record`` 25 of 25.
-Every final DEF is byte-equal to the one it rebuilds: revision B's
-(MD5 ``217d0d5e...``) to run 39's database, release 1.1's, the spare-cell
+A clone of 0588fde with an empty ``build/`` ran ``make signoff`` on all
+five configurations (14,271 s, 22:07 to 02:05 UTC): it rebuilt all five
+databases from synthesis and gave SIGNOFF PASS on ``signoff/sme.toml``
+(30 passed), ``signoff/sme_eco.toml``, ``signoff/sme_1200.toml``,
+``signoff/sme_compact.toml`` and ``signoff/sme_low_power.toml`` (31
+passed each), each ``record`` 25 of 25, and every own check of the five
+targets passed, but ``make low-power-revision-b``, which is open on its
+three listed items (20 passed, 3 open, 0 failed), as in run 39. Every
+final DEF is byte-equal to the one it rebuilds: revision B's (MD5
+``217d0d5e...``) to run 39's database, release 1.1's, the spare-cell
 ECO's, the grade's and the compact part's to run 37's. Revision B's
 rebuilt clock file gives ``clk`` at the reference register at 162.4 and
-194.7 ps at SS, as in run 39. The sign-off of ``signoff/sme_low_power.toml``
-and the own checks of ``make signoff-1.6`` were still running when this
-record was written, and ``--release`` on ``signoff/sme_low_power.toml``
-had not run.
+194.7 ps at SS, its 1,772 hold buffers class as in run 39, and its power
+by group is run 39's (41.818 mW in the workload, 21.221 mW idle).
+``make`` exited 0.
+
+``--release``
+-------------
+
+In the same clone, after ``make signoff``:
+
+.. code-block:: text
+
+   signoff run signoff/sme_low_power.toml --release --out build/signoff-low-power-release   (1,560 s)
+   PASS  faults       19 of 19 items passed (the draw left survivors 8, 95 and 104, as before)
+   PASS  record       25 of 25 items passed
+   SIGNOFF PASS sme_low_power
+
+Release 1.6 is commit 0588fde, with its documents in efb1d38 and the
+commits after it.

@@ -408,14 +408,17 @@ replaced run 35's figures of revision A (release 1.5).
      - 0
      - 6,256
    * - ``40_release_1_6``
-     - 98ddcdb (release 1.5 rebuilt); 0588fde (``make signoff``); e170bef
-       (CI)
+     - 98ddcdb (release 1.5 rebuilt); 0588fde (``make signoff`` and
+       ``--release``); e170bef (CI)
      - release 1.5's low-power layout rebuilt from its commit, final DEF
-       byte-equal to run 37's; ``make signoff`` from a fresh clone,
-       unfinished in this record; CI 20 of 20
-     - as runs 37 and 39
+       byte-equal to run 37's; ``make signoff`` from a fresh clone on all
+       five configurations, all PASS, each ``record`` 25 of 25, every
+       final DEF byte-equal; ``--release`` on
+       ``signoff/sme_low_power.toml`` PASS; CI 20 of 20
+     - +15.2 (low-power part); +17.6 (compact); +19.9 (grade); +64.7
+       (1.067 GHz)
      - 0
-     - as runs 37 and 39
-     - as runs 37 and 39
+     - +12.5 (low-power part); 1,772, 2,459, 2,450 and 1,972 hold buffers
+     - none: the layouts of runs 39, 31, 27 and 23 rebuilt byte-equal
      - 0
-     - as runs 37 and 39
+     - 6,256, 6,251, 6,302 and 6,217

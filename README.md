@@ -26,11 +26,11 @@ its hold repair leaves room for a metal ECO
 
 | Part | Release | Commit | Runs | State |
 |---|---|---|---|---|
-| 1.067 GHz part (`signoff/sme.toml`, `signoff/sme_eco.toml`) | 1.2 (metal ECO of 1.1) | 7a80c21 | 23 to 25 | released; rebuilt byte-equal in run 37 |
-| 1.2 GHz grade (`signoff/sme_1200.toml`) | 1.3 | 31a389e | 27 to 29 | released; rebuilt byte-equal in run 37 |
-| Compact part (`signoff/sme_compact.toml`) | 1.4 | 3389633 | 30 to 32 | released; rebuilt byte-equal in run 37 |
-| Low-power part, revision A | 1.5 | 98ddcdb | 33 to 37 | released; rebuilds from its own commit; no longer in `signoff/sme_low_power.toml` |
-| Low-power part, revision B (`signoff/sme_low_power.toml`) | 1.6 | flow c973ff6; targets check and recorded figures 0588fde; documents e170bef and after | 38 and 39 | SIGNOFF PASS with `--record` (run 39); every own check passes but the targets check, open on three items in `signoff/pending`; not released: the fresh-clone `make signoff` and `--release` have not run |
+| 1.067 GHz part (`signoff/sme.toml`, `signoff/sme_eco.toml`) | 1.2 (metal ECO of 1.1) | 7a80c21 | 23 to 25 | released; rebuilt byte-equal and signed off again in run 40 |
+| 1.2 GHz grade (`signoff/sme_1200.toml`) | 1.3 | 31a389e | 27 to 29 | released; rebuilt byte-equal and signed off again in run 40 |
+| Compact part (`signoff/sme_compact.toml`) | 1.4 | 3389633 | 30 to 32 | released; rebuilt byte-equal and signed off again in run 40 |
+| Low-power part, revision A | 1.5 | 98ddcdb | 33 to 37 | released; rebuilds byte-equal from its own commit (run 40); no longer in `signoff/sme_low_power.toml` |
+| Low-power part, revision B (`signoff/sme_low_power.toml`) | 1.6 | 0588fde (flow of c973ff6); documents efb1d38 and after | 38 to 40 | released (run 40); every own check passes but the targets check, open on three items in `signoff/pending` |
 
 ## Releases
 
@@ -42,7 +42,7 @@ its hold repair leaves room for a metal ECO
 | 1.3 (1.2 GHz grade) | 31a389e | run 29, `runs/29_release_1_3.rst` | SIGNOFF PASS on all three configurations, and `--release` PASS on all three, from a fresh clone (run 29); the grade's `--record` run is run 28 |
 | 1.4 (compact part) | 3389633; documents in 4b372f6 and afc5f36 | run 32, `runs/32_release_1_4.rst` | SIGNOFF PASS on all four configurations, and `--release` PASS on `signoff/sme_compact.toml`, from a fresh clone (run 32); the compact part's `--record` run is run 31 |
 | 1.5 (low-power part) | 98ddcdb; documents in f83e379 and the commits after it | runs 35 to 37, `runs/35_low_power_signoff.rst`, `runs/36_release_1_5.rst`, `runs/37_release_1_5_clean.rst` | SIGNOFF PASS with `--record` (run 35); `--release` PASS on `signoff/sme_low_power.toml` (run 36); SIGNOFF PASS on all five configurations and `--release` PASS on `signoff/sme_low_power.toml`, from a fresh clone (run 37) |
-| 1.6 (low-power part, revision B) | not released; flow c973ff6 | runs 38 to 40, `runs/38_low_power_revision_b_layouts.rst`, `runs/39_low_power_revision_b_signoff.rst`, `runs/40_release_1_6.rst` | SIGNOFF PASS with `--record` (run 39); release runs open (run 40) |
+| 1.6 (low-power part, revision B) | 0588fde (flow of c973ff6); documents in efb1d38 and the commits after it | run 40, `runs/40_release_1_6.rst`; runs 38 and 39 | SIGNOFF PASS with `--record` (run 39); SIGNOFF PASS on all five configurations from a fresh clone, and `--release` PASS on `signoff/sme_low_power.toml` (run 40); three own targets open in `signoff/pending` |
 
 Release 1.2 is a metal-only ECO on release 1.1's routed database. The
 register handshake now closes across a fabric reset at any ratio of the core
@@ -122,16 +122,18 @@ cause: sign-off's mean `clk` arrival at SS is 203.2 ps against the
 compact part's 200.5 ps, the latest `rf_rd_data` capture register lies
 5.8 ps behind the reference register at FF against 5.6 ps, and the
 `rf_rd_gnt` registers 2.0 ps on average against 1.7 ps. Release 1.6 is
-not released yet: a fresh-clone `make signoff` of 0588fde on all five
-configurations rebuilt every database byte-equal (revision B's to run
-39's) and had passed four configurations, each `record` 25 of 25, with
-the low-power part's sign-off and checks still running when this was
-written, and `--release` on `signoff/sme_low_power.toml` has not run
-(run 40). `.ci/run` with an
-empty HOME passed 20 of 20 steps from an empty `build/` on a fresh clone
-of e170bef, in 688 s, beside it. Release 1.5 still rebuilds from its own
-commit: a fresh clone of 98ddcdb gave revision A's final DEF byte-equal
-to run 37's (run 40). The specification (Low-power part, Revision B) gives the tree,
+commit 0588fde, with its documents in efb1d38 and the commits after it,
+released in run 40: `make signoff` from a fresh clone with an empty
+`build/` (14,271 s) rebuilt all five databases byte-equal (revision B's to
+run 39's, the others to run 37's) and gave SIGNOFF PASS on all five
+configurations, each `record` 25 of 25, with every own check passing but
+the targets check's three listed items, and `signoff run
+signoff/sme_low_power.toml --release` then passed in the same clone
+(1,560 s). `.ci/run` with an empty HOME passed 20 of 20 steps
+from an empty `build/` on a fresh clone of e170bef, in 688 s, beside it.
+Release 1.5 still rebuilds from its own commit: a fresh clone of 98ddcdb
+gave revision A's final DEF byte-equal to run 37's (run 40).
+The specification (Low-power part, Revision B) gives the tree,
 the SRAM feed and leads, the port-register offsets and the hold budget,
 and findings H1 to H5 give the test or run of each point.
 
