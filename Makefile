@@ -16,7 +16,7 @@ SDC_SHIFT := constraints/sme_shift.sdc
 SDC_PREFIX := constraints/sme
 FLOW_CONFIG := flow/config.mk
 ECO_SCRIPT := flow/eco.tcl
-HANDOFF_STAGE := spare_eco
+HANDOFF_STAGE := eco
 LAYOUT_PICTURE := doc/sme_layout.png
 SYNTH_FILES = $(RTL_FILES)
 RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
@@ -196,15 +196,16 @@ $(BUILD)/eco/sme.odb: $(BUILD)/stamps/eco
 	cp $(ECO_RESULTS)/6_final.v $(@D)/sme.v
 	$(call report_modes,6_final,$(ECO_RESULTS)/6_final.spef,FLOW_VARIANT=eco)
 
-# SPARE-CELL ECO OF RELEASE 1.2
+# PATCHED SOURCES OF RELEASE 1.2 AND AFTER
 include eco/sources.mk
-include eco/eco.mk
+include eco/mutant.mk
 
 # HAND-OFF VIEWS
 # Each mode's constraints are written out as sign-off reads them, and the timing models are written from the
 # functional ones. Each corner's timing model and parasitics come from a session that holds that corner alone.
-# The views are handed off from the last release's database, which is the spare-cell ECO's, and a speed grade's
-# from its own last stage (HANDOFF_STAGE). A grade's abstract must also keep release 1.2's outline and pins.
+# The top build folder's views are those of release 1.1's database, whose outline and pins are the slot of release
+# 1.2; each part's are handed off from its own last stage (HANDOFF_STAGE), and a part in that slot must keep its
+# outline and pins.
 HANDOFF_RESULTS := $(ORFS_WORK)/results/asap7/sme/$(HANDOFF_STAGE)
 VIEWS_INPUTS = $(BUILD)/$(HANDOFF_STAGE)/sme.odb $(SDC_FUNC) $(SDC_SHIFT) flow/views_sdc.tcl flow/views.tcl \
   tools/tools.mk
@@ -241,20 +242,20 @@ picture: $(BUILD)/$(HANDOFF_STAGE)/sme.odb
 	  PLATFORM_DIR=$(PLATFORM_DIR) openroad -no_splash -exit flow/save_image.tcl > $(BUILD)/$(HANDOFF_STAGE)/picture.log
 
 # SIGN-OFF
-# Each release is signed off on its own database with the project's own checks: release 1.1 with its configuration
-# as it stands, release 1.2 with the spare-cell ECO's, and release 1.3, the 1.2 GHz grade, release 1.4, the compact
-# part, and release 1.6, the low-power part's revision B, each with its own in its own build folder. The written constraints and the hold-buffer report of
-# each run all run, whatever the first finds. The hand-off views of releases 1.1 and 1.2 come from release 1.2's
-# database, so their constraints are held to that run's slack, and the views of the grade and of the compact part
-# to their own runs.
-.PHONY: signoff signoff-1.1 signoff-1.2 signoff-1.3 signoff-1.4 signoff-1.6
+# Each part is signed off on its own database with the project's own checks: release 1.1 with its configuration as it
+# stands, and the 1.067 GHz part, the 1.2 GHz grade, the compact part and the low-power part, each laid out from
+# release 1.2's design with the engine-idle mend, in its own build folder. Release 1.1's RTL keeps the one-edge lag of
+# disp_idle, which the bench fails; its configuration lists that in signoff/pending. The written constraints and the
+# hold-buffer report of each run all run, whatever the first finds. Each part's views are held to its own run's
+# slack.
+.PHONY: signoff signoff-1.1 signoff-1067 signoff-1200 signoff-compact signoff-low-power
 signoff: $(BUILD)/views/sme.lef
 	status=0; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.3 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.4 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.6 || status=1; \
+	$(MAKE) --no-print-directory signoff-1067 || status=1; \
+	$(MAKE) --no-print-directory signoff-1200 || status=1; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory signoff-low-power || status=1; \
 	exit $$status
 
 signoff-1.1: $(BUILD)/eco/sme.odb
@@ -264,21 +265,29 @@ signoff-1.1: $(BUILD)/eco/sme.odb
 	$(MAKE) --no-print-directory hold-buffers HOLD_ACTIVITY=$(BUILD)/signoff-full/activity/activity.tcl || status=1; \
 	exit $$status
 
-signoff-1.2: $(BUILD)/views/sme.lef $(PATCHED_SYNTH)/sme.v
+# The 1.067 GHz part's views and checks run in its build folder, and its abstract is held to the slot's. The
+# handshake cases run on the patched RTL, on release 1.1's RTL (cases 1 and 2 must fail) and, with the random probe,
+# on the part's netlist.
+GRADE_1067_SIGNOFF = $(BUILD)/signoff-1067
+GRADE_1067_CHECKS := checks check-placed check-views-lef sram-timing
+
+signoff-1067: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
-	signoff run signoff/sme_eco.toml --out $(BUILD)/signoff-eco || status=1; \
-	$(MAKE) --no-print-directory checks $(ECO_CHECK_SETTINGS) || status=1; \
-	$(MAKE) --no-print-directory check-views-sdc VIEWS_SIGNOFF=$(BUILD)/signoff-eco/report.json || status=1; \
-	$(MAKE) --no-print-directory hold-buffers $(ECO_CHECK_SETTINGS) \
-	  HOLD_ACTIVITY=$(BUILD)/signoff-eco/activity/activity.tcl || status=1; \
-	$(MAKE) --no-print-directory eco-equiv eco-cases eco-cases-frozen eco-cases-netlist eco-four-phase || status=1; \
+	$(GRADE_1067) views || status=1; \
+	signoff run signoff/sme_eco.toml --out $(GRADE_1067_SIGNOFF) || status=1; \
+	for target in $(GRADE_1067_CHECKS); do $(GRADE_1067) $$target || status=1; done; \
+	$(GRADE_1067) check-views-sdc VIEWS_SIGNOFF=$(GRADE_1067_SIGNOFF)/report.json || status=1; \
+	$(GRADE_1067) hold-buffers HOLD_ACTIVITY=$(GRADE_1067_SIGNOFF)/activity/activity.tcl || status=1; \
+	$(GRADE_1067) hold-gap GAP_SIGNOFF=$(GRADE_1067_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory eco-cases eco-cases-frozen eco-four-phase || status=1; \
+	$(GRADE_1067) eco-handshake || status=1; \
 	exit $$status
 
-# The grade's views and checks run in its build folder, and its abstract is held to release 1.2's.
+# The grade's views and checks run in its build folder, and its abstract is held to the slot's.
 GRADE_1200_SIGNOFF = $(BUILD)/signoff-1200
 GRADE_1200_CHECKS := checks check-placed check-views-lef sram-timing
 
-signoff-1.3: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+signoff-1200: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
 	$(GRADE_1200) views || status=1; \
 	signoff run signoff/sme_1200.toml --out $(GRADE_1200_SIGNOFF) || status=1; \
@@ -289,12 +298,12 @@ signoff-1.3: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
 	$(GRADE_1200) eco-handshake || status=1; \
 	exit $$status
 
-# The compact part's views and checks run in its build folder. Its abstract keeps release 1.2's pins in their edges
-# and order, in its own outline.
+# The compact part's views and checks run in its build folder. Its abstract keeps the slot's pins in their edges and
+# order, in its own outline.
 COMPACT_SIGNOFF = $(BUILD)/signoff-compact
 COMPACT_CHECKS := checks check-placed check-views-lef sram-timing
 
-signoff-1.4: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+signoff-compact: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
 	$(COMPACT) views || status=1; \
 	signoff run signoff/sme_compact.toml --out $(COMPACT_SIGNOFF) || status=1; \
@@ -315,7 +324,7 @@ LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing gated-clock-
 # comes first, since the low-power part's sets it beside its own.
 LOW_POWER_POWER_STAGES := eco place
 
-signoff-1.6: $(BUILD)/views/sme.lef $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb
+signoff-low-power: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
 	$(COMPACT) views || status=1; \
 	$(COMPACT) tree-levels || status=1; \
@@ -343,23 +352,33 @@ include scripts/macro_clocks.mk
 include scripts/power.mk
 include eco/cases.mk
 
+# 1.067 GHZ PART
+# make part-1067-TARGET makes TARGET of the 1.067 GHz part in its own build folder, from release 1.2's patched sources
+# with the engine-idle mend and release 1.1's final DEF, whose outline, macro places and pins are release 1.2's
+# (flow/grade_1067.mk).
+GRADE_1067_BUILD := $(BUILD)/g1067
+GRADE_1067 = $(MAKE) --no-print-directory GRADE=1067 BUILD=$(GRADE_1067_BUILD) GRADE_REFERENCE=$(BUILD)/eco
+
+part-1067-%: $(PATCHED)/sources.done $(BUILD)/eco/sme.odb FORCE
+	$(GRADE_1067) $*
+
 # 1.2 GHZ GRADE
 # make grade-1200-TARGET makes TARGET of the grade in its own build folder, from release 1.2's patched sources and
 # final DEF (flow/grade_1200.mk). The patched sources lie in this build folder, where the grade's design description
 # names them.
 GRADE_1200_BUILD := $(BUILD)/g1200
-GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_1200_BUILD) GRADE_REFERENCE=$(SPARE_ECO)
+GRADE_1200 = $(MAKE) --no-print-directory GRADE=1200 BUILD=$(GRADE_1200_BUILD) GRADE_REFERENCE=$(BUILD)/eco
 
-grade-1200-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
+grade-1200-%: $(PATCHED)/sources.done $(BUILD)/eco/sme.odb FORCE
 	$(GRADE_1200) $*
 
 # COMPACT PART
 # make compact-TARGET makes TARGET of the compact part in its own build folder, from release 1.2's patched sources and
 # final DEF (flow/grade_compact.mk).
 COMPACT_BUILD := $(BUILD)/compact
-COMPACT = $(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) GRADE_REFERENCE=$(SPARE_ECO)
+COMPACT = $(MAKE) --no-print-directory GRADE=compact BUILD=$(COMPACT_BUILD) GRADE_REFERENCE=$(BUILD)/eco
 
-compact-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
+compact-%: $(PATCHED)/sources.done $(BUILD)/eco/sme.odb FORCE
 	$(COMPACT) $*
 
 # LOW-POWER PART
@@ -369,7 +388,7 @@ compact-%: $(PATCHED)/sources.done $(SPARE_ECO)/sme.odb FORCE
 LOW_POWER_RTL := $(BUILD)/low_power_rtl
 LOW_POWER_PATCH := rtl/low_power.patch
 LOW_POWER_BUILD := $(BUILD)/low_power
-LOW_POWER = $(MAKE) --no-print-directory GRADE=low_power BUILD=$(LOW_POWER_BUILD) GRADE_REFERENCE=$(SPARE_ECO) \
+LOW_POWER = $(MAKE) --no-print-directory GRADE=low_power BUILD=$(LOW_POWER_BUILD) GRADE_REFERENCE=$(BUILD)/eco \
   LOW_POWER_REFERENCE=$(COMPACT_BUILD)
 
 .PHONY: low-power-sources
@@ -385,7 +404,7 @@ $(LOW_POWER_RTL)/sources.done: $(BUILD)/stamps/low_power_rtl
 	patch -s -d $(@D) -p1 --no-backup-if-mismatch < $(LOW_POWER_PATCH)
 	touch $@
 
-low-power-%: $(LOW_POWER_RTL)/sources.done $(SPARE_ECO)/sme.odb FORCE
+low-power-%: $(LOW_POWER_RTL)/sources.done $(BUILD)/eco/sme.odb FORCE
 	$(LOW_POWER) $*
 
 # The part's checks on its RTL alone (make low-power-rtl-whitebox, low-power-rtl-macro-clocks-rtl) need its sources,

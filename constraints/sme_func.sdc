@@ -95,11 +95,26 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 937.5
 set_false_path -hold -from [get_ports rst_n]
 
 # CLOCK DOMAIN CROSSINGS
-# A held field of the register handshake is loaded a full period of its own clock before the request or
-# acknowledge that announces it, and is read only after that signal has passed a two-flop synchronizer. One hclk
-# period bounds every path between the clocks, and leaves room for ahb_hresetn's 1.25 ns into its synchronizer.
+# The held fields of the register handshake (address, write flag and write data one way, read data the other) are
+# loaded a full period of their own clock or more before the request or acknowledge that announces them, and are
+# read only after that signal has passed a two-flop synchronizer, a period of the reading clock or more after its
+# first flop took it. One hclk period bounds every path between the clocks, which keeps each field ahead of that
+# read, and leaves room for ahb_hresetn's 1.25 ns into its synchronizer.
 set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk] 2500
 set_max_delay -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk] 2500
+# The request's tag is not read behind the request's synchronizer: it passes a two-flop synchronizer of its own,
+# and the core samples it once, at the edge where it performs the access. The tag toggles one hclk period (2.5 ns)
+# before the request rises, so its first flop must hold the new tag by the first clk edge that can take the
+# request. One clk period from the tag flop bounds its path, which leaves at least 2.5 ns less one clk period for
+# the hclk skew between the tag and request flops and the request's shortest path; the hclk period of any mode is
+# 2.5 ns or more.
+set_max_delay -ignore_clock_latency -from [get_cells {u_ahb.reg_tag$*}] -to [get_cells {u_regs.u_tag_sync.meta$*}] 937.5
+# The acknowledge's tag also passes a synchronizer of its own, and the slave compares it with its own tag at each
+# hclk edge where the synchronized acknowledge is up. The core loads it a clk period before the acknowledge rises, so
+# its first flop must hold it by the first hclk edge that can take the acknowledge, or the match, and the transfer,
+# would wait an hclk cycle more than the interface states. 400 ps bounds its path, which leaves at least one clk
+# period less 400 ps for the clk skew between the two flops and the acknowledge's shortest path.
+set_max_delay -ignore_clock_latency -from [get_cells {u_regs.reg_ack_tag$*}] -to [get_cells {u_ahb.u_ack_tag_sync.meta$*}] 400
 # The synchronizers' first stages may see any phase of the other clock, so no hold check applies across.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -4,7 +4,10 @@ CI_OUT := $(BUILD)/ci
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 SIGNOFF_JOBS ?=
 SIGNOFF_RUN = signoff run signoff/sme.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
-CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco ci-grade-place ci-grade-equiv \
+# The function checks run on the design that the parts are built from: release 1.2's with the engine-idle mend.
+# Release 1.1's RTL keeps the lag of disp_idle that the bench fails, a listed miss of signoff/sme.toml.
+SIGNOFF_FUNCTION_RUN = signoff run signoff/sme_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS))
+CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan ci-eco ci-1067-place ci-1067-equiv ci-1067-early ci-1067-placed ci-grade-place ci-grade-equiv \
   ci-grade-early ci-grade-placed ci-compact-place ci-compact-equiv ci-compact-early ci-compact-placed \
   ci-low-power-place ci-low-power-equiv ci-low-power-early ci-low-power-placed
 
@@ -12,7 +15,8 @@ CI_STEPS := ci-function ci-place ci-equiv ci-early ci-floorplan ci-final ci-scan
 
 # FUNCTION
 ci-function:
-	$(SIGNOFF_RUN) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-function
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF_FUNCTION_RUN) --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff-ci-function
 
 # FLOW THROUGH GLOBAL PLACEMENT
 ci-place:
@@ -34,26 +38,43 @@ ci-floorplan:
 	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_STAGE=place
 
 # FLOW FROM PLACEMENT TO THE FINAL DATABASE
-# Release 1.2's spare-cell ECO is made here, once release 1.1's final database stands, because the 1.2 GHz grade
-# starts from its DEF. The ECO step then finds it up to date.
+# Release 1.1's final database gives the parts their slot, so they start from its DEF.
 ci-final:
-	rm -f $(CI_OUT)/final $(CI_OUT)/spare_eco
+	rm -f $(CI_OUT)/final
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco-sources
 	touch $(CI_OUT)/final
-	$(MAKE) --no-print-directory spare-eco eco-sources
-	touch $(CI_OUT)/spare_eco
 
 # SCAN CHAINS ON THE FINAL NETLIST
 ci-scan:
 	$(MAKE) --no-print-directory scan-chains
 
-# SPARE-CELL ECO OF RELEASE 1.2
-# The ECO on the final database, the patched design and bench as sign-off reads them, the handshake cases and the
-# random probe's four-phase rule.
+# HANDSHAKE OF RELEASE 1.2 AND AFTER
+# The handshake cases on the patched RTL and the random probe's four-phase rule.
 ci-eco:
-	$(MAKE) --no-print-directory spare-eco eco-sources
-	signoff run signoff/sme_eco.toml --only design,bench --out $(BUILD)/signoff-ci-eco
+	$(MAKE) --no-print-directory eco-sources
 	$(MAKE) --no-print-directory eco-cases eco-four-phase
+
+# 1.067 GHZ PART THROUGH GLOBAL PLACEMENT
+ci-1067-place:
+	rm -f $(CI_OUT)/part_1067_placed
+	$(MAKE) --no-print-directory part-1067-place
+	touch $(CI_OUT)/part_1067_placed
+
+# EQUIVALENCE OF THE 1.067 GHZ PART'S PLACED NETLIST
+ci-1067-equiv:
+	$(MAKE) --no-print-directory part-1067-equiv EQUIV_STAGE=place
+
+# EARLY SIGN-OFF ON THE 1.067 GHZ PART'S PLACED DEF
+CI_1067_EARLY_OUT ?= $(GRADE_1067_BUILD)/signoff-ci-early
+
+ci-1067-early:
+	signoff run signoff/sme_eco.toml $(if $(SIGNOFF_JOBS),-j $(SIGNOFF_JOBS)) \
+	  --early $(GRADE_1067_BUILD)/place/sme.def --out $(CI_1067_EARLY_OUT)
+
+# PLACED DESIGN OF THE 1.067 GHZ PART
+ci-1067-placed:
+	$(MAKE) --no-print-directory part-1067-check-placed PLACED_STAGE=place
 
 # 1.2 GHZ GRADE THROUGH GLOBAL PLACEMENT
 ci-grade-place:
@@ -120,12 +141,12 @@ ci-low-power-early:
 ci-low-power-placed:
 	$(MAKE) --no-print-directory low-power-check-placed PLACED_STAGE=place
 
-# The function checks run beside the flow. Once the flow has placed the design, the three checks of the placed
-# design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan check
-# and the ECO run on the final database. The 1.2 GHz grade and the compact part are placed beside them and beside
-# each other as soon as the spare-cell ECO's DEF stands, and the three checks of each then run beside each other.
-# The low-power part is placed once the compact part is, beside the compact part's checks. A step whose input was
-# never made counts as failed.
+# The function checks run beside the flow. Once the flow has placed release 1.1's design, the three checks of the
+# placed design run beside each other and beside the rest of the flow, whatever its own checks found, and the scan
+# check and the handshake cases run once its final database stands. The 1.067 GHz part and the 1.2 GHz grade, one
+# after the other, and the compact part are then placed beside them, and the three checks of each run beside each
+# other. The low-power part is placed once the compact part is, beside the compact part's checks. A step whose input
+# was never made counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
 	@rm -f $(CI_OUT)/*.result $(CI_OUT)/*.log $(CI_OUT)/summary
@@ -141,18 +162,18 @@ ci:
 	  step ci-final; \
 	  if [ -f $(CI_OUT)/final ]; then \
 	    step ci-scan & step ci-eco & \
-	    if [ -f $(CI_OUT)/spare_eco ]; then \
-	      { \
-	        step ci-grade-place; \
-	        if [ -f $(CI_OUT)/grade_placed ]; then step ci-grade-equiv & step ci-grade-early & step ci-grade-placed; fi; \
-	        wait; \
-	      } & \
-	      step ci-compact-place; \
-	      if [ -f $(CI_OUT)/compact_placed ]; then step ci-compact-equiv & step ci-compact-early & step ci-compact-placed & fi; \
-	      step ci-low-power-place; \
-	      if [ -f $(CI_OUT)/low_power_placed ]; then \
-	        step ci-low-power-equiv & step ci-low-power-early & step ci-low-power-placed; \
-	      fi; \
+	    { \
+	      step ci-1067-place; \
+	      if [ -f $(CI_OUT)/part_1067_placed ]; then step ci-1067-equiv & step ci-1067-early & step ci-1067-placed & fi; \
+	      step ci-grade-place; \
+	      if [ -f $(CI_OUT)/grade_placed ]; then step ci-grade-equiv & step ci-grade-early & step ci-grade-placed; fi; \
+	      wait; \
+	    } & \
+	    step ci-compact-place; \
+	    if [ -f $(CI_OUT)/compact_placed ]; then step ci-compact-equiv & step ci-compact-early & step ci-compact-placed & fi; \
+	    step ci-low-power-place; \
+	    if [ -f $(CI_OUT)/low_power_placed ]; then \
+	      step ci-low-power-equiv & step ci-low-power-early & step ci-low-power-placed; \
 	    fi; \
 	  fi; \
 	fi; \

@@ -11,7 +11,7 @@ gds = "build/g1200/eco/sme.gds"
 # SLOT OF THE 1.067 GHZ PART
 # The grade is a new layout of the same block, so only what the chip sees of the slot is held to release 1.2.
 [frozen]
-start = "build/spare_eco/sme.def"
+start = "build/eco/sme.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "the grade fills the 1.067 GHz part's slot: the chip floorplan, the pins and the supply mesh on M8 and M9 stay as release 1.2 has them, and the cells, the clock tree and the signal wires are laid out anew at 833.3 ps"
@@ -86,7 +86,7 @@ reason = "the core reset holds every clock gate open so that gated flops see it;
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+to = ["u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
 modes = ["func"]
 reason = "these flops read disp_ready or disp_idle, whose gate takes rst_n straight from the pin only when test_mode is high; in this mode test_mode is held at 0, the gate comes from the last flop of sme_reset_sync, and the path is an ordinary timed clk path"
 
@@ -100,7 +100,7 @@ reason = "clears the first two flops of sme_reset_sync at once; three more clk f
 # Each breaks a rule that a review finding rests on, and the bench run named must catch it. The patches apply to
 # the frozen RTL, from which make writes the patched copy again.
 [[fault]]
-patch = "tests/cases/fault_idle_take.patch"
+patch = "tests/cases/fault_idle_skid.patch"
 build = "make eco-sources"
 fails = "bench:run/test=chains"
 

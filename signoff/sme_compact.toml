@@ -12,7 +12,7 @@ gds = "build/compact/eco/sme.gds"
 # PORTS OF THE 1.067 GHZ PART
 # The compact part is a new layout in a smaller slot, so only what the chip's wiring sees is held to release 1.2.
 [frozen]
-start = "build/spare_eco/sme.def"
+start = "build/eco/sme.def"
 keep = ["ports", "pin_order"]
 reason = "the compact part is a new outline for the same chip wiring: every port keeps its name, direction and width and its edge and order along that edge as in release 1.2, while the die, the pins' places, the cells, the clock tree, the wires and the supply mesh are laid out anew"
 
@@ -86,7 +86,7 @@ reason = "the core reset holds every clock gate open so that gated flops see it;
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+to = ["u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
 modes = ["func"]
 reason = "these flops read disp_ready or disp_idle, whose gate takes rst_n straight from the pin only when test_mode is high; in this mode test_mode is held at 0, the gate comes from the last flop of sme_reset_sync, and the path is an ordinary timed clk path"
 
@@ -100,7 +100,7 @@ reason = "clears the first two flops of sme_reset_sync at once; three more clk f
 # Each breaks a rule that a review finding rests on, and the bench run named must catch it. The patches apply to
 # the frozen RTL, from which make writes the patched copy again.
 [[fault]]
-patch = "tests/cases/fault_idle_take.patch"
+patch = "tests/cases/fault_idle_skid.patch"
 build = "make eco-sources"
 fails = "bench:run/test=chains"
 

@@ -1,31 +1,22 @@
 include = "signoff/sme.limits.toml"
 design = "eco/design.json"
 
-# The design and the bench are release 1.1's with the patches of eco/ applied, in a copy that make writes.
+# The 1.067 GHz part: release 1.2's design with the engine-idle mend, the frozen RTL and bench with the patches of
+# eco/ applied in the copy that make writes, synthesized and laid out again at 937.5 ps in its own build folder (make
+# part-1067-eco).
 [files]
-synth = "build/patched_synth/sme.v"
-def = "build/spare_eco/sme.def"
-gds = "build/spare_eco/sme.gds"
+synth = "build/g1067/synth/sme.v"
+def = "build/g1067/eco/sme.def"
+gds = "build/g1067/eco/sme.gds"
 
-# FROZEN LAYOUT
-# Release 1.2 changes only wires: spare cells that were already placed take the new logic.
+# SLOT OF THE 1.067 GHZ PART
+# The part is a new layout of the same block, so only what the chip sees of the slot is held to release 1.1's final
+# layout, whose die, pins and supply mesh release 1.2 kept.
 [frozen]
 start = "build/eco/sme.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["V7", "M8", "V8", "M9"]
-reason = "the handshake fix is a metal-only change on release 1.1's routed database: every cell, the clock tree, the pins and the supply layers stay as they were, and only signal wires on M2 to M7 are routed again"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+reason = "the part fills release 1.2's slot: the chip floorplan, the pins and the supply mesh on M8 and M9 stay as releases 1.1 and 1.2 have them, and the cells, the clock tree and the signal wires are laid out anew with the engine-idle mend"
 
 # MODES
 [[mode]]
@@ -97,7 +88,7 @@ reason = "the core reset holds every clock gate open so that gated flops see it;
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+to = ["u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
 modes = ["func"]
 reason = "these flops read disp_ready or disp_idle, whose gate takes rst_n straight from the pin only when test_mode is high; in this mode test_mode is held at 0, the gate comes from the last flop of sme_reset_sync, and the path is an ordinary timed clk path"
 
@@ -111,7 +102,7 @@ reason = "clears the first two flops of sme_reset_sync at once; three more clk f
 # Each breaks a rule that a review finding rests on, and the bench run named must catch it. The patches apply to
 # the frozen RTL, from which make writes the patched copy again.
 [[fault]]
-patch = "tests/cases/fault_idle_take.patch"
+patch = "tests/cases/fault_idle_skid.patch"
 build = "make eco-sources"
 fails = "bench:run/test=chains"
 

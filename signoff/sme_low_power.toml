@@ -88,7 +88,7 @@ reason = "the core reset holds every clock gate open so that gated flops see it;
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-to = ["idle_q", "u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
+to = ["u_queue.ready_q", "u_queue.evt_instr", "u_queue.skid_count*", "u_queue.skid_write", "u_regs.reg_rdata[0]"]
 modes = ["func"]
 reason = "these flops read disp_ready or disp_idle, whose gate takes rst_n straight from the pin only when test_mode is high; in this mode test_mode is held at 0, the gate comes from the last flop of sme_reset_sync, and the path is an ordinary timed clk path"
 
@@ -103,7 +103,7 @@ reason = "clears the first two flops of sme_reset_sync at once; three more clk f
 # the frozen RTL, from which make writes the patched copy and the low-power copy again; a patch of the patched copy
 # is followed by a new low-power copy. Each command runs on the low-power RTL.
 [[fault]]
-patch = "tests/cases/fault_idle_take.patch"
+patch = "tests/cases/fault_idle_skid.patch"
 build = "make low-power-sources"
 fails = "bench:run/test=chains"
 

@@ -196,6 +196,7 @@ module sme_tb;
   bit          wr_waiting = 0;
   bit [135:0]  wr_wait_word = 0;
   bit          taken_last = 0;
+  bit          silent_in_flight = 0;  // an instruction without writeback may still have rows in the engine
   int unsigned last_progress = 0;
 
   // port statistics
@@ -304,6 +305,7 @@ module sme_tb;
     wr_waiting = 0;
     model.forget_rows();
     model.grf = grf_mem;
+    silent_in_flight = 0;
     count_en = 1;
     bench_busy = 0;
     bench_instr = 0;
@@ -360,6 +362,8 @@ module sme_tb;
       next_write_seq++;
       pending_wr[writes[i].addr]++;
     end
+    if (!instr[6])
+      silent_in_flight = 1;
     note_features(instr);
     take_cycle.push_back(cycle);
     taken_instr.push_back(instr);
@@ -453,8 +457,14 @@ module sme_tb;
           fail("disp_idle high in the cycle after an instruction was taken");
         if (exp_reads.size() > 0 || exp_writes.size() > 0)
           fail($sformatf("disp_idle high with %0d reads and %0d writes outstanding", exp_reads.size(), exp_writes.size()));
-      end else if (count_en) begin
-        bench_busy++;
+        silent_in_flight = 0;
+      end else begin
+        // With every read and write done and no instruction without writeback
+        // taken since the last idle edge, the engine is empty.
+        if (!taken_last && !silent_in_flight && exp_reads.size() == 0 && exp_writes.size() == 0)
+          fail("disp_idle low with the engine empty");
+        if (count_en)
+          bench_busy++;
       end
       taken = disp_valid && disp_ready;
       if (first_ready && disp_ready) begin
@@ -2033,7 +2043,7 @@ module sme_tb;
     #(period_ns * 0.2);
     rst_n = 1;
     #(period_ns * 0.1);
-    if (disp_ready !== 1'b1 || disp_idle !== 1'b0)
+    if (disp_ready !== 1'b1 || disp_idle !== 1'b1)
       fail($sformatf("disp_ready %b and disp_idle %b right after rst_n rises in test mode", disp_ready, disp_idle));
     core_cycles(1);
     if (first_takes != takes + 1 || instr_taken == 0)
