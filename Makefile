@@ -269,7 +269,7 @@ signoff-1.1: $(BUILD)/eco/sme.odb
 # handshake cases run on the patched RTL, on release 1.1's RTL (cases 1 and 2 must fail) and, with the random probe,
 # on the part's netlist.
 GRADE_1067_SIGNOFF = $(BUILD)/signoff-1067
-GRADE_1067_CHECKS := checks check-placed check-views-lef sram-timing
+GRADE_1067_CHECKS := checks check-placed check-views-lef sram-timing check-tag-paths
 
 signoff-1067: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
@@ -285,7 +285,7 @@ signoff-1067: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 
 # The grade's views and checks run in its build folder, and its abstract is held to the slot's.
 GRADE_1200_SIGNOFF = $(BUILD)/signoff-1200
-GRADE_1200_CHECKS := checks check-placed check-views-lef sram-timing
+GRADE_1200_CHECKS := checks check-placed check-views-lef sram-timing check-tag-paths
 
 signoff-1200: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
@@ -301,7 +301,7 @@ signoff-1200: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 # The compact part's views and checks run in its build folder. Its abstract keeps the slot's pins in their edges and
 # order, in its own outline.
 COMPACT_SIGNOFF = $(BUILD)/signoff-compact
-COMPACT_CHECKS := checks check-placed check-views-lef sram-timing
+COMPACT_CHECKS := checks check-placed check-views-lef sram-timing check-tag-paths
 
 signoff-compact: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 	status=0; \
@@ -318,7 +318,7 @@ signoff-compact: $(BUILD)/views/sme.lef $(PATCHED)/sources.done
 # part's slot, so the compact part is built first. Revision B's clock at the boundary is held to the compact part's
 # clock files, and both parts' trees are reported level by level.
 LOW_POWER_SIGNOFF = $(BUILD)/signoff-low-power
-LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing gated-clock-checks check-clock-files tree-levels
+LOW_POWER_CHECKS := checks check-placed check-views-lef sram-timing check-tag-paths gated-clock-checks check-clock-files tree-levels
 
 # The power by group of both parts, on the routed and on the placed databases. The compact part's report of a stage
 # comes first, since the low-power part's sets it beside its own.

@@ -113,7 +113,11 @@ eco-case-fields: $(ECO_PATCHED)/sources.done $(SIM_CELLS)/asap7_R.v
 # FROZEN RTL
 # Release 1.1's RTL under the patched bench, whose copy expects ID version 0. Cases 1 and 2 must fail there at the
 # slow clocks. Cases 3 to 5 must pass without the monitor, whose rule release 1.1's slave breaks on every access.
-ECO_FROZEN_RTL_FILES = $(RTL_FILES)
+# The bench also holds disp_idle to the engine's state at once, which release 1.1's RTL misses by an edge, so the
+# copy run here is release 1.1's RTL with the engine-idle mend alone (eco/idle.patch), and its slave is release
+# 1.1's.
+ECO_FROZEN_RTL := $(ECO_CASES_OUT)/frozen_rtl
+ECO_FROZEN_RTL_FILES = $(addprefix $(ECO_FROZEN_RTL)/,$(RTL_FILES))
 ECO_FROZEN_ID_VERSION := 0
 ECO_FROZEN_OUT := $(ECO_CASES_OUT)/frozen
 ECO_FROZEN_FAILING := ratio_fabric_reset ratio_fields
@@ -125,7 +129,14 @@ eco_frozen_bound = $(if $(eco_frozen_monitor),monitor)
 ECO_FROZEN_SOURCES = $(SIM_CELLS)/asap7_R.v $(ECO_FROZEN_RTL_FILES) $(MACRO_MODELS) $(ECO_PATCHED)/model/sme_model.sv \
   $(ECO_FROZEN_OUT)/sme_tb.sv
 
-$(ECO_FROZEN_OUT)/sme_tb.sv: $(ECO_PATCHED)/sources.done
+$(ECO_FROZEN_RTL)/sources.done: $(ECO_PATCHED)/sources.done
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp --parents $(RTL_FILES) $(@D)
+	patch -d $(@D) -p1 --no-backup-if-mismatch < $(ECO_IDLE_PATCH)
+	touch $@
+
+$(ECO_FROZEN_OUT)/sme_tb.sv: $(ECO_PATCHED)/sources.done $(ECO_FROZEN_RTL)/sources.done
 	mkdir -p $(@D)
 	sed "s/\(ID_VERSION *= *\)4'h[0-9a-f];/\14'h$(ECO_FROZEN_ID_VERSION);/" $(ECO_PATCHED)/tb/sme_tb.sv > $@
 	grep -q "ID_VERSION *= *4'h$(ECO_FROZEN_ID_VERSION);" $@

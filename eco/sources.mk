@@ -3,6 +3,9 @@
 # the patches of this folder applied, and is made again only when the content of a source or a patch changes.
 PATCHED := $(BUILD)/patched
 ECO_RTL_PATCH := eco/rtl.patch
+# The engine-idle mend, applied after release 1.2's patch and kept apart so that release 1.1's handshake can be run
+# under the bench with the mend alone (make eco-cases-frozen).
+ECO_IDLE_PATCH := eco/idle.patch
 ECO_TB_PATCH := eco/tb.patch
 ECO_DESIGN_JSON := eco/design.json
 # The 1.2 GHz grade's bench is this bench with one more patch, in a file of its own beside it.
@@ -13,7 +16,7 @@ PATCHED_RTL_FILES = $(addprefix $(PATCHED)/,$(RTL_FILES))
 eco-sources: $(PATCHED)/sources.done
 
 $(BUILD)/stamps/patched: FORCE
-	$(call stamp,$(RTL_FILES) tb/sme_tb.sv model/sme_model.sv $(ECO_RTL_PATCH) $(ECO_TB_PATCH) $(ECO_DESIGN_JSON) \
+	$(call stamp,$(RTL_FILES) tb/sme_tb.sv model/sme_model.sv $(ECO_RTL_PATCH) $(ECO_IDLE_PATCH) $(ECO_TB_PATCH) $(ECO_DESIGN_JSON) \
 	  $(GRADE_TB_PATCH))
 
 $(PATCHED)/sources.done: $(BUILD)/stamps/patched
@@ -21,6 +24,7 @@ $(PATCHED)/sources.done: $(BUILD)/stamps/patched
 	mkdir -p $(PATCHED)
 	cp --parents $(RTL_FILES) tb/sme_tb.sv model/sme_model.sv $(PATCHED)
 	patch -d $(PATCHED) -p1 --no-backup-if-mismatch < $(ECO_RTL_PATCH)
+	patch -d $(PATCHED) -p1 --no-backup-if-mismatch < $(ECO_IDLE_PATCH)
 	patch -d $(PATCHED) -p1 --no-backup-if-mismatch < $(ECO_TB_PATCH)
 	cp $(PATCHED)/tb/sme_tb.sv $(PATCHED)/tb/sme_tb_1200.sv
 	patch -s --no-backup-if-mismatch $(PATCHED)/tb/sme_tb_1200.sv < $(GRADE_TB_PATCH)

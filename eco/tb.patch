@@ -8,7 +8,7 @@
  
    // PORTS
    logic         clk = 0;
-@@ -913,7 +914,7 @@
+@@ -923,7 +924,7 @@
        if (okay_read) begin
          case (m_addr[11:2])
            ID[11:2]:
@@ -17,7 +17,7 @@
                fail($sformatf("ID reads 0x%08h", ahb_hrdata));
            CTRL[11:2]:
              if (ahb_hrdata[31:1] !== 0)
-@@ -1038,7 +1039,7 @@
+@@ -1048,7 +1049,7 @@
      id = result.rdata;
      read_waits = result.waits;
      channels = int'(id[3:0]);
@@ -26,7 +26,7 @@
        fail($sformatf("ID reads 0x%08h", id));
      id_known = 1;
      model.channels = channels;
-@@ -1544,7 +1545,7 @@
+@@ -1554,7 +1555,7 @@
    // the abandoned read while the slave waits for ID.
    task automatic late_acknowledges();
      bit [31:0] value;
@@ -35,7 +35,7 @@
      int        abandoned;
      int        behind;
      int        okay = 0;
-@@ -1691,7 +1692,7 @@
+@@ -1701,7 +1702,7 @@
    // ends. Each read ends OKAY with its register's value, or with ERROR, and
    // the sweep must see both outcomes.
    task automatic capture_sweep();
@@ -44,7 +44,7 @@
      bit [31:0] expected;
      bit [11:0] addr;
      int        id;
-@@ -1753,7 +1754,7 @@
+@@ -1763,7 +1764,7 @@
          if (variant == 1)
            fabric_cycles(4);
          if (variant == 2)
@@ -53,7 +53,7 @@
          reg_read(SCRATCH, value);
          if (value === old_value)
            outcome[0]++;
-@@ -1821,7 +1822,7 @@
+@@ -1831,7 +1832,7 @@
      reg_write(STATUS, 32'h0);
      reg_write(CNT_INSTR, 32'h55);
      reg_write(CNT_STALL_EMPTY, 32'h55);
@@ -62,7 +62,7 @@
      reg_expect(STATUS, 32'h1, "STATUS after a write");
      reg_expect(CNT_INSTR, 32'h0, "CNT_INSTR after a write");
  
-@@ -1945,7 +1946,7 @@
+@@ -1955,7 +1956,7 @@
      if (disp_idle !== 1'b1 || disp_ready !== 1'b1 || rf_rd_req !== 1'b0 || rf_wr_valid !== 1'b0)
        fail($sformatf("%s: disp_idle %b, disp_ready %b, rf_rd_req %b, rf_wr_valid %b",
                       what, disp_idle, disp_ready, rf_rd_req, rf_wr_valid));
@@ -71,7 +71,7 @@
      reg_expect(CTRL, 32'h1, what);
      reg_expect(FSTAT, 32'h0, what);
      reg_expect(SCRATCH, 32'h0, what);
-@@ -2072,6 +2073,476 @@
+@@ -2082,6 +2083,484 @@
      check_counters("after test mode");
    endtask
  
@@ -322,6 +322,14 @@
 +  // first one taken once FSTAT shows it out of reset ends OKAY. Every other
 +  // run pulses rst_n for less than a cycle. A write that the core takes as it
 +  // leaves reset may be done though the slave ends it with ERROR.
++  // rst_n rises now, or 30 ps later where now is a rising edge of clk, whose
++  // order against the rise the simulator leaves open.
++  task automatic rise_rst_n();
++    if ($realtime > next_rise - 0.02 && $realtime < next_rise + 0.02)
++      #0.03;
++    rst_n = 1;
++  endtask
++
 +  task automatic test_ratio_core_reset();
 +    bit [31:0] id_value = {ID_BASE, ID_VERSION, 4'(channels)};
 +    bit [31:0] old_value;
@@ -352,7 +360,7 @@
 +          fall_rst_n();
 +          if (short_pulse) begin
 +            #(0.3 * period_ns);
-+            rst_n = 1;
++            rise_rst_n();
 +          end
 +          ratio_wait(access, what, result);
 +          if (result.error || result.abandoned)
@@ -548,7 +556,7 @@
    // MAIN
    initial begin : main
      #0.02;
-@@ -2095,6 +2566,11 @@
+@@ -2105,6 +2584,11 @@
        "registers":    test_registers();
        "powerup":      test_powerup();
        "shift":        test_shift();

@@ -32,3 +32,7 @@ VIEWS_CONFIG := signoff/sme_eco.toml
 # while that run is missing, and hold-gap then stops.
 GAP_KNOWN_END = $(shell awk -F '\t' '$$1 == "slack" && $$2 == "min" && $$6 ~ /\/SI$$/ && (end == "" || $$5 + 0 < worst) \
   { worst = $$5 + 0; end = $$6 } END { print end }' $(GAP_SIGNOFF)/timing/shift/FF/sta.tsv 2> /dev/null)
+
+# HANDSHAKE TAGS
+# The request's tag is bounded to this part's clk period, not the grade's.
+TAG_REQUEST_LIMIT := 937.5

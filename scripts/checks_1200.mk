@@ -21,3 +21,7 @@ GAP_SIGNOFF ?= $(GRADE_SIGNOFF)
 
 # Sign-off's worst hold end at FF among the scan inputs of shift mode.
 GAP_KNOWN_END := u_issue.row_weights[70]$$_DFF_P_/SI
+
+# HANDSHAKE TAGS
+# The request's tag is bounded to the grade's clk period.
+TAG_REQUEST_LIMIT := 833.3

@@ -79,7 +79,7 @@ proc register {lib_cell} {
 
 # A cell without a unit's name (u_NAME.*) takes the unit of the named cells that it drives, directly or through
 # other unnamed cells, where they are all of one unit, and is shared otherwise. Synthesis names only the registers
-# and the wrappers' cells, and a register of the top (idle_q) keeps the top's name.
+# and the wrappers' cells, and a register of the top keeps the top's name.
 proc driven_units {cell} {
   global named reached
   set key [get_full_name $cell]

@@ -109,3 +109,34 @@ check-views-sdc-bad:
 	  echo "check-views-sdc passed the bad constraints of tests/cases"; exit 1; \
 	fi
 	echo "check-views-sdc failed on the bad constraints, as it must"
+
+# HANDSHAKE TAGS
+# Both tag paths of the register handshake, on the hand-off netlist and parasitics at SS and FF with the written
+# functional constraints, each held to its own bound (scripts/tag_paths.tcl): one clk period for the request's tag,
+# 400 ps for the acknowledge's. The bad input is the written file without those two bounds, which leaves both paths
+# under the hclk period alone.
+TAG_REQUEST_LIMIT ?= 937.5
+TAG_ACK_LIMIT ?= 400
+TAG_PATHS ?= $(VIEWS_CHECKS)/tag_paths
+
+.PHONY: check-tag-paths check-tag-paths-bad
+check-tag-paths: $(foreach corner,SS FF,$(filter $(VIEWS_CHECKS)/lib/%,$(call views_libraries,$(corner))))
+	mkdir -p $(TAG_PATHS)
+	for corner in SS FF; do \
+	  case $$corner in FF) parasitics=ff ;; *) parasitics=ss ;; esac; \
+	  LIBS="$(call views_libraries,$${corner})" NETLIST=$(VIEWS)/sme.v SPEF=$(VIEWS)/sme_$$parasitics.spef \
+	    SDC=$(VIEWS_SDC_DIR)/sme_func.sdc REPORT=$(TAG_PATHS)/$$corner.items CORNER=$$corner \
+	    REQUEST_LIMIT=$(TAG_REQUEST_LIMIT) ACK_LIMIT=$(TAG_ACK_LIMIT) \
+	    sta -no_splash -threads 1 -exit scripts/tag_paths.tcl > $(TAG_PATHS)/$$corner.log 2>&1 \
+	    || echo "tag paths at $$corner stopped: $(TAG_PATHS)/$$corner.log"; \
+	done
+	$(VERDICT) tag_paths $(TAG_PATHS)/SS.items $(TAG_PATHS)/FF.items
+
+check-tag-paths-bad:
+	mkdir -p $(VIEWS_CHECKS)/tag_paths_bad
+	sed -f tests/cases/tag_bounds_dropped.sed $(VIEWS)/sme_func.sdc > $(VIEWS_CHECKS)/tag_paths_bad/sme_func.sdc
+	if $(MAKE) --no-print-directory check-tag-paths VIEWS_SDC_DIR=$(VIEWS_CHECKS)/tag_paths_bad \
+	    TAG_PATHS=$(VIEWS_CHECKS)/tag_paths_bad > $(VIEWS_CHECKS)/tag_paths_bad/verdict.txt 2>&1; then \
+	  echo "check-tag-paths passed the constraints without the tag bounds"; exit 1; \
+	fi
+	grep 'FAIL  tag_paths' $(VIEWS_CHECKS)/tag_paths_bad/verdict.txt
