@@ -63,7 +63,10 @@ A core reset (``rst_n`` low) alone:
   ``clear`` after a core reset;
 - leaves the AHB slave running. An access to a core register while the core
   is in reset ends with an ERROR response without waiting for the core.
-  ``FSTAT`` still answers.
+  ``FSTAT`` still answers. At the stated clocks, ``FSTAT`` reads 0 after a
+  core reset from the later of two ``hclk`` edges: the third after edge 5
+  of the release, and the third after the end of the last access that the
+  slave passed to the core.
 
 A fabric reset (``ahb_hresetn`` low) alone:
 
@@ -71,11 +74,18 @@ A fabric reset (``ahb_hresetn`` low) alone:
   flight. A read in flight returns nothing. A write in flight is done whole
   or not at all, never torn. Once its request has been raised to the core,
   the write is done whole, because the request stays up across the reset
-  until the core acknowledges it;
+  until the core acknowledges it. The request is raised at the second
+  ``hclk`` edge after the address phase, or later while the previous
+  handshake closes;
 - leaves the core running. Instructions, GRF traffic and counters go on.
 
-While ``ahb_hresetn`` is low the slave drives ``ahb_hreadyout`` high and
-``ahb_hresp`` low and takes no transfer.
+From the first ``hclk`` edge that samples ``ahb_hresetn`` low until its
+release, the slave drives ``ahb_hreadyout`` high and ``ahb_hresp`` low. It
+takes no transfer while ``ahb_hresetn`` is low.
+
+The core needs neither ``hclk`` nor a fabric reset. It works with ``hclk``
+stopped or the slave never reset, and the registers answer after the first
+fabric reset.
 
 Dispatcher port
 ---------------
@@ -196,7 +206,8 @@ With ``writeback``, each row's new value is written to GRF register
 The engine keeps no scoreboard of GRF registers. The dispatcher must not
 issue an instruction that reads a register which an earlier instruction
 still in the engine will write; ``disp_idle`` tells it when the engine is
-empty. Rows of one instruction, and instructions, may hit the same
+empty. An instruction reads all its registers before it writes any, so its
+writeback may name its own source and weight registers. Rows of one instruction, and instructions, may hit the same
 accumulator row: each update sees every earlier one.
 
 Throughput
@@ -245,7 +256,8 @@ Each instruction reads its weight register first, then, in ascending order
 once. Registers that hold no byte of the region are not read, so an
 instruction with R = 8 and ``src_stride`` = 8 reads three registers when
 ``src_offset`` is 0 and four otherwise. A register is read again by every
-instruction that needs it.
+instruction that needs it. The reads of an instruction all come before those
+of the next.
 
 GRF write port
 --------------
@@ -283,8 +295,8 @@ once its writeback buffer is committed; nothing is dropped.
 
 A GRF read and a GRF write of one register are independent at this port.
 Which one the GRF performs first is the GRF's choice; the dispatcher
-guarantees that no instruction reads a register that an unfinished one
-writes.
+guarantees that no instruction reads a register that an earlier unfinished
+one writes.
 
 AHB-Lite slave
 --------------
@@ -343,8 +355,11 @@ of these holds, in this order:
 
 Any other transfer to a core register is passed to the core. The slave
 holds ``ahb_hreadyout`` low until the core answers, which takes several
-``hclk`` cycles, and then ends with OKAY. At 937.5 ps a single read of a
-core register has 6 wait states. If the core enters reset while the slave
+``hclk`` cycles, and then ends with OKAY. At the stated clocks a read or
+write of a core register has 6 wait states when its address phase comes two
+or more ``hclk`` cycles after the end of the previous transfer to a core
+register, at most 7 when it comes one cycle after, and at most 8 back to
+back. If the core enters reset while the slave
 waits, the transfer ends with ERROR and the core's late answer, if any, is
 discarded. A write that ends with ERROR this way may still have been done,
 at edge 1 or 2 of the core reset, or, when the request reached the core in
@@ -360,9 +375,7 @@ runs. The slave passes a transfer to the core only once the previous
 handshake has closed: the previous request is low and the slave has seen
 the core's acknowledge fall. Until then the transfer waits with
 ``ahb_hreadyout`` low. Back-to-back transfers are supported: a new address
-phase may be taken in the last cycle of the previous transfer. It then
-waits for the acknowledge to fall, at most one ``hclk`` cycle more than a
-transfer after an idle cycle at the stated clocks. After a fabric reset that
+phase may be taken in the last cycle of the previous transfer. After a fabric reset that
 caught an access whose request was up, the next transfer waits until the
 core has answered that request and seen it fall. This takes at most about
 eight ``clk`` cycles and five ``hclk`` cycles, about 37 ``hclk`` cycles at
@@ -406,7 +419,8 @@ Register map
      - RO
      - see text
      - Bit 0 ``core_reset``: the core is in reset, as seen through the
-       synchronizer. Other bits read 0. Always answers OKAY.
+       synchronizer. Other bits read 0. Answers OKAY also while the core is
+       in reset.
    * - 0x00C
      - ``SCRATCH``
      - core
@@ -465,6 +479,8 @@ Register map
        in the engine ahead of it.
 
 Every counter is 32 bits, counts while ``CTRL.count_en`` is 1 and wraps.
+A cycle counts in at most one of ``CNT_ROWS``, ``CNT_STALL_CREDIT``,
+``CNT_STALL_TILE`` and ``CNT_STALL_EMPTY``, in that order of precedence.
 Addresses not in the table answer ERROR.
 
 Where requests meet
