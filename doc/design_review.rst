@@ -22,7 +22,9 @@ clock-tree script, records and scan rules gave G1 to G3. A reading of the
 plan of release 1.6, the low-power part's revision B, against the records of
 the compact part and revision A, the integration notes, the clock-tree and
 global-route scripts, the hold-buffer classifier and the functional
-constraints gave H1 to H5. The table keeps
+constraints gave H1 to H5. Two faults of the delivered design, found after
+release 1.6 in its RTL and in its functional constraints, gave I1 and I2.
+The table keeps
 the result with the test or run that covers each fix. Bench runs
 are named by their plusargs (``test=workload`` is ``+test=workload``), and
 the project's own checks by their make targets.
@@ -691,12 +693,13 @@ that part of the fix is still without a test.
      - ``make low-power-sram-timing`` (with ``launch_lead_FF.tsv``) after
        the tree and at sign-off; ``make low-power-hold-buffers``; layouts
        38a and 38b; ``make low-power-revision-b`` (``sram_pin`` items).
-     - Passes on the pins (run 39): register files 102.1 to 108.3 ps at
-       FF against 109.5 to 115.1, staging 100.4 and 98.3 against 102.7
-       and 104.2; leads over the launching registers 11.8 to 27.6 ps on
-       average; 69 SRAM-input buffers. Revision A's leads over the mean
-       are not kept: fed a level higher (38b) the pins reached them but
-       the reference register moved 3.1 ps later at FF (run 38)
+     - Passes on the pins (run 41, release 1.7's layout): register
+       files 107.3 to 112.1 ps at FF against 109.5 to 115.1, staging 101.0
+       and 79.4 against 102.7 and 104.2; leads over the launching
+       registers 5.6 to 50.2 ps on average; 256 SRAM-input buffers (run
+       39: 102.1 to 108.3 ps, 69 buffers). Revision A's leads over the
+       mean are not kept: fed a level higher (38b) the pins reached them
+       but the reference register moved 3.1 ps later at FF (run 38)
    * - H2
      - The integration notes' 191.0 against 227.5 ps at SS look like a
        midway against a late arrival, so the move would be about 20 ps,
@@ -709,11 +712,14 @@ that part of the fix is still without a test.
        integration notes; ``make low-power-check-clock-files``, seen to
        fail on revision A's files (``make
        low-power-check-clock-files-bad``).
-     - Passes (runs 38 and 39): both figures were late arrivals, so the
-       old table compared late with late and the move was 36.5 ps at SS
-       (34.8 early) and 19.2 at FF (18.3 early); revision B lies +3.4,
-       +3.7, +2.9 and +3.3 ps from the compact part; revision A's files
-       fail by 18.3 to 36.5 ps
+     - Open (run 41, ``signoff/pending``): both parts laid out again in
+       release 1.7, revision B lies +5.0 ps early at SS from the compact
+       part, against the limit of 5 ps, and +2.0, -1.2 and -2.8 ps late
+       at SS and at FF. In runs 38 and 39 both old figures were late
+       arrivals, so the old table compared late with late and the move
+       was 36.5 ps at SS (34.8 early) and 19.2 at FF (18.3 early);
+       revision B lay +3.4, +3.7, +2.9 and +3.3 ps from the compact part;
+       revision A's files fail by 18.3 to 36.5 ps
    * - H3
      - The gap rule asks 17 to 23 ps after the tree and 11 to 16 ps on
        the global routes, and run 33 went over 2,500 at 11 ps and more on
@@ -723,9 +729,11 @@ that part of the fix is still without a test.
        measured, no end short after the ECO stage.
      - ``make low-power-hold-gap`` on the placement, global-route and
        extracted estimates; the ECO stage's log; sign-off ``slack``.
-     - Passes (run 39): gaps -12.1, -9.1 and -5.0 ps (the rule would ask
-       14.1, 11.1 and 7.0); no end short in the ECO stage; hold +12.5 ps
-       at FF; 1,772 hold buffers against the budget of 2,350
+     - Passes (run 41, release 1.7's layout): worst gaps near the margin
+       -14.8, -12.2 and -4.3 ps on the placement, global-route and
+       extracted estimates; no end short in the ECO stage; hold +11.5 ps
+       at FF; 1,732 hold buffers against the budget of 2,350 (run 39:
+       -12.1, -9.1 and -5.0 ps, 1,772 buffers)
    * - H4
      - Every input is registered at its edge and delays count from the
        register nearest the mean, so the 607 more port buffers are set by
@@ -738,9 +746,13 @@ that part of the fix is still without a test.
        (offsets per port group at FF); ``make low-power-hold-buffers``;
        the port setup paths at SS (``scripts/path_classes.py``); ``make
        low-power-revision-b`` (``port_offset`` items).
-     - Open on two items (run 39, ``signoff/pending``): ``rf_rd_data``
-       latest +5.8 ps against +5.6 and ``rf_rd_gnt`` mean +2.0 against
-       +1.7; the other six offsets are at or under the compact part's.
+     - Open on five items (run 41, release 1.7's layouts of both parts,
+       ``signoff/pending``): ``rf_rd_data`` mean -1.2 ps against -1.7,
+       ``rf_wr_ready`` mean +3.8 and latest +7.8 against -0.4 and +0.4,
+       ``disp_*`` mean +2.1 and latest +3.2 against -4.7 and +0.1; 813
+       port hold buffers against the compact part's 1,252. In run 39 two
+       items were open: ``rf_rd_data`` latest +5.8 ps against +5.6 and
+       ``rf_rd_gnt`` mean +2.0 against +1.7.
        The 607 were all on ``rf_rd_data`` (run 38); revision B has 1,107
        port buffers against 1,008, its median timed skew still 23.2 ps
        against 17.8. Port setup: ``rf_wr_ready`` +15.2 ps, ``rf_rd_gnt``
@@ -752,10 +764,50 @@ that part of the fix is still without a test.
      - Low
      - No saving expected; the locked 46.0 mW stands.
      - Sign-off ``power``; ``make low-power-power-groups``.
-     - Passes (run 39): 41.72 mW against at most 46.0 (revision A
-       41.65); by group the clock network draws 3.32 mW against 3.01
+     - Passes (run 41): 41.51 mW against at most 46.0 on release 1.7's
+       layout. Run 39: 41.72 mW (revision A 41.65); by group the clock network draws 3.32 mW against 3.01
        (625 ``clk`` buffers against 493) and the hold buffers 0.57 against
        0.89 mW in the workload
+
+   * - I1
+     - ``disp_idle`` was the register of the AND of the units' idle bits,
+       which are already read from flops, and reset to 0: it rose one edge
+       after the engine emptied and one edge after ``disp_ready`` at edge 5
+       of a reset release, so ``STATUS.idle`` was late, ``CNT_BUSY`` counted
+       a cycle too many per busy period, and a dispatcher that issues on
+       it issued a cycle late.
+     - High
+     - The flag as the AND of the idle bits and the port gate of the
+       reset (``eco/idle.patch``) in every delivered part; the take is in
+       the queue's skid count from its edge, so no take term; release
+       1.1's frozen RTL keeps the lag as a listed miss.
+     - Sign-off ``bench`` and ``gatesim`` with the locked bench, which
+       holds the flag high with the engine empty; the fault
+       ``fault_idle_skid`` (sign-off ``faults``, caught by
+       ``test=chains``); ``make eco-cases``, ``make eco-cases-frozen`` and
+       each part's ``eco-handshake``.
+     - Passes (run 41): 12 of 12 bench runs and 24 of 24 netlist runs on
+       each of the four parts, the fault caught in each; release 1.1's
+       RTL fails all 12 (``signoff/pending``). A metal ECO of the mend on
+       release 1.2's database missed ``disp_idle``'s output budget by
+       197.7 ps at SS, so every part was laid out again
+   * - I2
+     - One ``hclk`` period bounded every ``clk``/``hclk`` path, but the
+       request's tag passes its own synchronizer and is sampled once, at
+       the edge that performs the access: a tag route near 2.45 ns beside
+       a short request route let the core perform under the old tag, and
+       the slave then waited for ever.
+     - High
+     - The request tag's path bounded to one ``clk`` period from its
+       flop, the acknowledge tag's to 400 ps, in every functional mode
+       file, each with its reason.
+     - Sign-off ``slack``, ``exceptions`` and ``constrained``; ``make
+       check-tag-paths`` on each part's views, seen to fail without the
+       bounds (``make check-tag-paths-bad``).
+     - Passes (run 41): request tag 131.7 to 136.1 ps and acknowledge tag
+       92.5 to 95.3 ps at SS over the four parts, against 937.5 (grade
+       833.3) and 400 ps; without the bounds both fall back to about
+       2.46 ns
 
 Release 1.3's records give the flow's hold-buffer counts by class (run 27)
 beside those of ``make hold-buffers`` without saying that the two classify

@@ -8,17 +8,85 @@ floorplan, the clock and power plans and the timing of the chip need from
 it. Port behaviour is in the interface document (SME interface), and the
 block's own plan in the specification (SME specification).
 
+Release 1.7
+-----------
+
+Release 1.7 lays every part out again from release 1.2's design with two
+mends, so every view below is new and replaces the earlier release's:
+
+- ``disp_idle`` is the AND of the units' idle bits and the port gate of the
+  reset, no longer the register of that AND. It is high in the cycle after
+  the engine empties and with ``disp_ready`` just after edge 4 of a reset
+  release, one edge earlier than before, and low from the cycle after a
+  take as before. It is still driven from flops through logic, within the
+  375 ps output budget (335 ps in the grade), and ``STATUS.idle`` and
+  ``CNT_BUSY`` follow it.
+- The functional constraints bound the request tag's path to one ``clk``
+  period and the acknowledge tag's to 400 ps inside the block
+  (CLOCK DOMAIN CROSSINGS); the written constraints of each part's views
+  carry both bounds. No port budget changed.
+
+Each part's views come from its own build folder: the 1.067 GHz part's
+from ``build/g1067/views`` (``make part-1067-views``), the grade's from
+``build/g1200/views``, the compact part's from ``build/compact/views`` and
+the low-power part's from ``build/low_power/views``. ``build/views`` holds
+release 1.1's, whose outline and pins are the slot that the 1.067 GHz part
+and the grade keep. Each part's ``make check-views`` passed 55 of 55 and
+its ``check-views-sdc`` 35 of 35 against its own sign-off (run 41).
+
+``clk`` and ``hclk`` at each part's reference register, from its clock
+files (run 41), in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``clk`` SS early, late
+     - ``clk`` FF early, late
+     - ``hclk`` SS early, late
+     - ``hclk`` FF early, late
+   * - 1.067 GHz part
+     - 160.7, 191.3
+     - 100.9, 118.7
+     - 63.3, 73.9
+     - 37.4, 43.2
+   * - 1.2 GHz grade
+     - 158.7, 189.6
+     - 101.2, 119.5
+     - 93.6, 107.3
+     - 55.3, 62.9
+   * - Compact part
+     - 161.6, 193.6
+     - 101.5, 119.8
+     - 92.1, 105.9
+     - 54.8, 62.5
+   * - Low-power part, revision B
+     - 166.6, 195.7
+     - 100.2, 117.0
+     - 61.6, 73.0
+     - 37.0, 43.3
+
+A top balanced to release 1.6's clock files balances again to these. The
+low-power part lies 5.0 ps later than the compact part early at SS, at
+the project's own limit of 5 ps and open in ``signoff/pending``, and
+within 2.8 ps otherwise.
+
+The parts' sign-off figures are in the README's targets table (run 41):
+workload power at TT 63.54, 71.35, 63.73 and 41.51 mW; hold buffers
+2,135, 2,431, 2,209 and 1,732; static drop at most 1.17%. The sections
+below give the method of each view and check, and the figures of the
+earlier releases' layouts, each with the run that made it.
+
 Views
 -----
 
-``make views`` writes every view into ``build/views`` from the final
-database and then checks that they describe the same block
-(``make check-views``). From release 1.2 the final database is the
-spare-cell ECO's. It differs from release 1.1's in 29 nets and in the
-pins of 12 spare gates and 11 other cells, and its sign-off figures equal
-release 1.1's within 1.3 ps (run 23), so the tables below, taken on run 20,
-still describe it. On the ECO's views ``make check-views`` passed 55 of 55
-and ``make check-views-sdc`` passed against run 23's slack.
+``make views`` (and ``make PART-views`` for each part) writes every view
+from the final database and then checks that they describe the same block
+(``make check-views``). In releases 1.2 to 1.6 the 1.067 GHz part's final
+database was the spare-cell ECO's; it differed from release 1.1's in 29
+nets and in the pins of 12 spare gates and 11 other cells, and its sign-off
+figures equalled release 1.1's within 1.3 ps (run 23), so the tables below,
+taken on run 20, described it.
 
 .. list-table::
    :header-rows: 1

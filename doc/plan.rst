@@ -246,6 +246,18 @@ stay stable while the slave captures them, even across a core reset
 answers ERROR at once while it is asserted (review finding R9 and the
 interface's ERROR rules).
 
+The held fields are read only behind the synchronizer of the signal that
+announces them, so one ``hclk`` period bounds their paths. The two tags are
+not: each passes a synchronizer of its own, and is compared at the edge
+where the request or acknowledge it goes with is first seen. The request's
+tag toggles one ``hclk`` period before the request rises, and its path is
+bounded to one ``clk`` period, so it is at its first synchronizer flop
+before any ``clk`` edge that can take the request; the acknowledge's tag
+changes one ``clk`` period before the acknowledge rises, and its path is
+bounded to 400 ps, so the match never waits an ``hclk`` cycle more than the
+interface states (release 1.7, finding I2; the functional constraints,
+CLOCK DOMAIN CROSSINGS).
+
 From release 1.2 the handshake closes across a fabric reset at any ratio
 of the two clocks (review findings D1 to D5):
 
@@ -307,6 +319,13 @@ Clocks, resets and test
   (review finding R14). Handshakes at the two edges before the core reset
   asserts complete normally, and the reset then drops what they brought
   in.
+- ``disp_idle`` is the AND of the units' idle bits and that gate. Each
+  idle bit is formed from its unit's own flops, and an instruction taken at
+  an edge is in the queue's skid count right after it, so the flag shows
+  the engine's state at once: low from the cycle after a take, high from
+  the cycle after the edge that takes the last GRF write, and high with
+  ``disp_ready`` just after edge 4 of a reset release (release 1.7; until
+  then it was the register of that AND, one edge late, finding I1).
 - ``ahb_hresetn`` is the synchronous reset of the ``hclk`` flops, so a
   transfer in the first cycle after its release is taken (review finding
   R6). The core needs no copy of it: the handshake's request simply falls,

@@ -7,13 +7,12 @@ SS (setup) and FF (hold) with 5% OCV and the specification's uncertainty;
 figures come from the whole sign-off run. Area is the standard-cell area in
 um2, without macros. Overflow is the global router's, in tracks. A record of
 each run is in the file named in the first column. The sign-off command
-writes runs/signoff.csv with ``--record``; it holds the figures of run 20 for
-release 1.1 (``sme``) and of runs 23 and 24, whose figures are equal, for
-release 1.2 (``sme_eco``), of run 28 for release 1.3, the 1.2 GHz
-grade (``sme_1200``), whose slack figures are at 833.3 ps, of run 31
-for release 1.4, the compact part (``sme_compact``), and of run 39 for
-release 1.6, the low-power part's revision B (``sme_low_power``), which
-replaced run 35's figures of revision A (release 1.5).
+writes runs/signoff.csv with ``--record``; it holds run 41's figures:
+release 1.7's of the 1.067 GHz part (``sme_eco``), the 1.2 GHz grade
+(``sme_1200``, slack at 833.3 ps), the compact part (``sme_compact``) and
+the low-power part (``sme_low_power``), and the twelve figures that release
+1.1's failing run measured (``sme``). Each earlier run's record names the
+figures that it recorded.
 
 .. list-table::
    :header-rows: 1
@@ -422,3 +421,18 @@ replaced run 35's figures of revision A (release 1.5).
      - none: the layouts of runs 39, 31, 27 and 23 rebuilt byte-equal
      - 0
      - 6,256, 6,251, 6,302 and 6,217
+   * - ``41_idle_mend``
+     - fd566fe (flow), c6039e9 (own checks), 0f0a9ae (records)
+     - engine-idle mend and tag bounds; a metal ECO of the mend on release
+       1.2's database missed ``disp_idle``'s budget by 197.7 ps and was
+       not kept; all four parts laid out again, each ``--record`` PASS;
+       release 1.1 FAIL on its lag, listed; low-power part's clock files
+       and revision B targets open
+     - +22.9 (1.067 GHz); +15.2 (grade); +24.1 (compact); +20.4
+       (low-power)
+     - 0
+     - +11.6, +11.8, +9.7, +11.5; 2,135, 2,431, 2,209 and 1,732 hold
+       buffers
+     - 19, 32, 10 and 13 tracks, none short
+     - 0
+     - 6,264, 6,273, 6,259 and 6,237
