@@ -2,7 +2,7 @@
 # What differs from the 1.067 GHz part when this Makefile builds the grade (make grade-1200-TARGET, which sets
 # GRADE, its own BUILD folder and GRADE_REFERENCE). The grade's design description names release 1.2's RTL, the
 # frozen RTL with eco/rtl.patch applied in the copy that make writes, and the grade takes its outline, macro
-# places and pins from release 1.2's final DEF in GRADE_REFERENCE.
+# places and pins from release 1.1's final DEF in GRADE_REFERENCE, which are release 1.2's.
 DESIGN_JSON := design_1200.json
 FLOW_CONFIG := flow/config_1200.mk
 SDC_FUNC := constraints/sme_1200_func.sdc

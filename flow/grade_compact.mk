@@ -2,7 +2,7 @@
 # What differs from the 1.067 GHz part when this Makefile builds the compact part (make compact-TARGET, which sets
 # GRADE, its own BUILD folder and GRADE_REFERENCE). The design description names release 1.2's RTL, the frozen RTL
 # with eco/rtl.patch applied in the copy that make writes. The macro places and the pins' edges and order come from
-# release 1.2's final DEF in GRADE_REFERENCE. The libraries, repairs and last stage are the 1.2 GHz grade's.
+# release 1.1's final DEF in GRADE_REFERENCE, which are release 1.2's. The libraries, repairs and last stage are the 1.2 GHz grade's.
 DESIGN_JSON := design_compact.json
 FLOW_CONFIG := flow/config_compact.mk
 SDC_FUNC := constraints/sme_compact_func.sdc

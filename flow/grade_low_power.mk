@@ -2,7 +2,7 @@
 # What differs from the compact part when this Makefile builds the low-power part (make low-power-TARGET, which sets
 # GRADE, its own BUILD folder, GRADE_REFERENCE and LOW_POWER_REFERENCE). The design description names the
 # low-power copy of release 1.2's RTL, the patched copy with rtl/low_power.patch applied in a copy that make writes.
-# Outline, macro places, pins, supply mesh and spare grid come about as in the compact part, from release 1.2's
+# Outline, macro places, pins, supply mesh and spare grid come about as in the compact part, from release 1.1's
 # final DEF in GRADE_REFERENCE; the compact part's build folder in LOW_POWER_REFERENCE holds the layout and views
 # that the low-power part must fit.
 

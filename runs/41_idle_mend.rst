@@ -1,5 +1,5 @@
 Run 41: the engine-idle mend and the tag bounds, every part laid out again
-=========================================================================
+==========================================================================
 
 Run 41 carried two mends into the delivered design: ``disp_idle`` as the
 AND of the units' idle bits and the port gate of the reset, and the bounds

@@ -436,3 +436,15 @@ figures that it recorded.
      - 19, 32, 10 and 13 tracks, none short
      - 0
      - 6,264, 6,273, 6,259 and 6,237
+   * - ``42_release_1_7``
+     - 0f0a9ae (``make signoff``, ``--release`` and CI)
+     - ``make signoff`` from a fresh clone on all five configurations:
+       four parts PASS, each ``record`` 25 of 25, release 1.1 OPEN on its
+       listed items, every final DEF byte-equal to run 41's; ``--release`` on ``signoff/sme_eco.toml`` PASS; CI 24
+       of 24
+     - as run 41
+     - 0
+     - as run 41
+     - as run 41
+     - 0
+     - as run 41

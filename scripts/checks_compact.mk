@@ -1,6 +1,6 @@
 # OWN CHECKS OF THE COMPACT PART
-# The compact part's sign-off run and release 1.2's hand-off views lie in the top build folder, beside release 1.2's
-# database in GRADE_REFERENCE.
+# The compact part's sign-off run and the slot's abstract lie in the top build folder, beside release 1.1's database
+# in GRADE_REFERENCE, whose outline and pins are release 1.2's.
 GRADE_TOP := $(patsubst %/,%,$(dir $(GRADE_REFERENCE)))
 GRADE_SIGNOFF ?= $(GRADE_TOP)/signoff-compact
 
